@@ -6,6 +6,7 @@ package vxu_pkg;
   localparam int VBYTES = VLEN / 8;
   localparam int LEN_BITS = $clog2(VBYTES + 1);
   localparam int LDQ_DEPTH = 8;
+  localparam int SCAN_CHAINS = LANES + 1;
 
   // alu slot fields
   localparam int ALU_VALID = 0;

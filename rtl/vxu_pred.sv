@@ -1,0 +1,216 @@
+module vxu_pred
+  import vxu_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_sync_n,
+  input  logic                scan_en,
+  input  logic [LANES-1:0]    lane_en,
+
+  // execute stage
+  input  logic                e_alu_pred,
+  input  logic [15:0]         e_alu_select,
+  input  logic                e_alu_bypass,
+  input  logic                e_mac_pred,
+  input  logic [15:0]         e_mac_select,
+  input  logic                e_mac_bypass,
+  input  logic                e_pwrite,
+  input  logic                e_whilelt,
+  input  logic [1:0]          e_ew,
+  input  logic [LEN_BITS-1:0] e_value,
+  input  logic                e_setffr,
+  input  logic                e_setlen,
+  output logic [VBYTES-1:0]   mask_alu,
+  output logic [VBYTES-1:0]   mask_mac,
+  output logic [VBYTES-1:0]   mask_len,
+
+  // write stage
+  input  logic                w_pwrite,
+  input  logic                w_cmp,
+  input  logic [3:0]          w_pd,
+  input  logic [1:0]          w_ew,
+  input  logic                w_local,
+  input  logic [VBYTES-1:0]   cmp_bits,
+  output logic [LEN_BITS-1:0] pcnt_count,
+
+  // loads
+  input  logic                ld_pred,
+  input  logic [15:0]         ld_select,
+  input  logic [1:0]          ld_ew,
+  output logic [VBYTES-1:0]   ld_active,
+  input  logic                ffr_update,
+  input  logic [VBYTES-1:0]   ffr_keep,
+
+  output logic [LEN_BITS-1:0] len,
+  output logic [VBYTES-1:0]   ffr
+);
+
+  function automatic logic [VBYTES-1:0] lowest_bytes(input logic [1:0] width);
+    logic [VBYTES-1:0] bytes;
+    for (int b = 0; b < VBYTES; b++) begin
+      case (width)
+        EW_BYTE: bytes[b] = 1'b1;
+        EW_HALF: bytes[b] = (b % 2 == 0);
+        default: bytes[b] = (b % 4 == 0);
+      endcase
+    end
+    return bytes;
+  endfunction
+
+  function automatic logic [VBYTES-1:0] expand(input logic [VBYTES-1:0] governing, input logic [1:0] width);
+    logic [VBYTES-1:0] bytes;
+    for (int b = 0; b < VBYTES; b++) begin
+      case (width)
+        EW_BYTE: bytes[b] = governing[b];
+        EW_HALF: bytes[b] = governing[b - b % 2];
+        default: bytes[b] = governing[b - b % 4];
+      endcase
+    end
+    return bytes;
+  endfunction
+
+  logic [VBYTES-1:0] pred_q [16];
+
+  function automatic logic [VBYTES-1:0] pick(input logic [15:0] select);
+    logic [VBYTES-1:0] value;
+    value = '0;
+    for (int p = 0; p < 16; p++) begin
+      value = value | (pred_q[p] & {VBYTES{select[p]}});
+    end
+    return value;
+  endfunction
+
+  // length and lane bits
+  logic [VBYTES-1:0] len_lane;
+
+  always_comb begin
+    for (int b = 0; b < VBYTES; b++) begin
+      len_lane[b] = (LEN_BITS'(b) < len) && lane_en[b / 4];
+    end
+  end
+
+  // whilelt and rdffr results, written at the end of W
+  logic [LEN_BITS+1:0] while_limit;
+  logic [VBYTES-1:0]   while_bits;
+  logic                early_clk;
+  logic [VBYTES-1:0]   early_data;
+
+  assign while_limit = (LEN_BITS+2)'(e_value) << e_ew;
+
+  always_comb begin
+    for (int b = 0; b < VBYTES; b++) begin
+      while_bits[b] = ((LEN_BITS+2)'(b) < while_limit);
+    end
+  end
+
+  vxu_clock_gate u_early_gate (
+    .clk         (clk),
+    .enable      (e_pwrite),
+    .test_enable (scan_en),
+    .gated_clk   (early_clk)
+  );
+
+  always_ff @(posedge early_clk) begin
+    early_data <= e_whilelt ? (while_bits & len_lane & lowest_bytes(e_ew)) : ffr;
+  end
+
+  // mask stage
+  assign mask_alu = (e_alu_pred ? (pick(e_alu_select) | ({VBYTES{e_alu_bypass}} & early_data)) : '1) & len_lane;
+  assign mask_mac = (e_mac_pred ? (pick(e_mac_select) | ({VBYTES{e_mac_bypass}} & early_data)) : '1) & len_lane;
+  assign mask_len = len_lane;
+
+  // load active bytes, in the cycle after issue
+  logic [VBYTES-1:0] ld_governing;
+
+  assign ld_governing = (ld_pred ? pick(ld_select) : '1) & len_lane;
+  assign ld_active = expand(ld_governing, ld_ew);
+
+  // active elements in W, for the compare result and the count
+  logic [VBYTES-1:0] governing_w;
+  logic [VBYTES-1:0] cmp_last;
+  logic [VBYTES-1:0] element_w;
+  logic [VBYTES-1:0] cmp_data;
+
+  always_ff @(posedge clk) begin
+    governing_w <= mask_alu;
+  end
+
+  // A predicate that the previous compare wrote at the start of W is not in governing_w,
+  // which was read in E, so that case takes the written value kept in cmp_last.
+  assign element_w = (w_local ? (cmp_last & len_lane) : governing_w) & lowest_bytes(w_ew);
+  assign cmp_data = cmp_bits & element_w;
+
+  always_ff @(posedge clk) begin
+    if (w_cmp) begin
+      cmp_last <= cmp_data;
+    end
+  end
+
+  // predicate count
+  logic [LEN_BITS-1:0] count_tree [1:2*VBYTES-1];
+
+  always_comb begin
+    for (int b = 0; b < VBYTES; b++) begin
+      count_tree[VBYTES + b] = LEN_BITS'(element_w[b]);
+    end
+    for (int n = VBYTES - 1; n > 0; n--) begin
+      count_tree[n] = count_tree[2*n] + count_tree[2*n + 1];
+    end
+  end
+
+  assign pcnt_count = count_tree[1];
+
+  // predicate registers, one clock gate each and a single write port in W
+  logic [VBYTES-1:0] write_data;
+
+  assign write_data = {VBYTES{rst_sync_n}} & (w_pwrite ? early_data : cmp_data);
+
+  for (genvar p = 0; p < 16; p++) begin : gen_pred
+    logic write;
+    logic pred_clk;
+    logic [VBYTES-1:0] value;
+
+    assign write = !rst_sync_n || ((w_pwrite || w_cmp) && (w_pd == 4'(p)));
+
+    vxu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write),
+      .test_enable (scan_en),
+      .gated_clk   (pred_clk)
+    );
+
+    always_ff @(posedge pred_clk) begin
+      value <= write_data;
+    end
+
+    assign pred_q[p] = value;
+  end
+
+  // first-fault register
+  logic ffr_set;
+  logic ffr_write;
+  logic ffr_clk;
+
+  assign ffr_set = !rst_sync_n || e_setffr;
+  assign ffr_write = ffr_set || ffr_update;
+
+  vxu_clock_gate u_ffr_gate (
+    .clk         (clk),
+    .enable      (ffr_write),
+    .test_enable (scan_en),
+    .gated_clk   (ffr_clk)
+  );
+
+  always_ff @(posedge ffr_clk) begin
+    ffr <= ffr_set ? '1 : (ffr & ffr_keep);
+  end
+
+  // effective length
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      len <= LEN_BITS'(VBYTES);
+    end else if (e_setlen) begin
+      len <= e_value;
+    end
+  end
+
+endmodule
