@@ -1,0 +1,123 @@
+set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "flow"}]
+if {$mode ni {flow func shift}} {
+    error "vxu.sdc: no constraints for mode $mode"
+}
+
+# core clock
+set clk_period [expr {$mode eq "shift" ? 10000 : 1176}]
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# fabric clock
+set fclk_period [expr {$mode eq "shift" ? 10000 : 2500}]
+create_clock -name fclk -period $fclk_period [get_ports fclk]
+set_clock_uncertainty -setup 75 [get_clocks fclk]
+set_clock_uncertainty -hold 8 [get_clocks fclk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# test mode
+# scan_en opens every clock gate and scan_mode bypasses both reset synchronizers. The flow leaves
+# them free, so that shift paths get hold repair.
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports scan_mode]
+}
+if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports scan_mode]
+}
+
+# port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set fabric [at_mean_arrival fclk]
+
+# clk: issue channel, north edge
+set issue [get_ports {iss_valid iss_op* iss_scalar_*}]
+set_input_delay {*}$core -max 470 $issue
+set_input_delay {*}$core -min 0 $issue
+set_output_delay {*}$core -max 530 [get_ports iss_ready]
+set_output_delay {*}$core -min 0 [get_ports iss_ready]
+
+# clk: status, north edge
+set_output_delay {*}$core -max 530 [get_ports sts_*]
+set_output_delay {*}$core -min 0 [get_ports sts_*]
+
+# clk: load return, south edge
+set_input_delay {*}$core -max 590 [get_ports ld_*]
+set_input_delay {*}$core -min 0 [get_ports ld_*]
+
+# clk: store data, south edge
+set_output_delay {*}$core -max 470 [get_ports st_*]
+set_output_delay {*}$core -min 0 [get_ports st_*]
+
+# clk: scan, west edge
+# Scan pins keep no outside delay, because the chains run the length of the strip. The last chain is
+# on fclk.
+set fabric_chain [expr {[llength [get_ports scan_in*]] - 1}]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < $fabric_chain} {incr chain} {
+    lappend core_scan_in {*}[get_ports "scan_in\[$chain\]"]
+    lappend core_scan_out {*}[get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core 0 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core 0 $core_scan_in
+set_output_delay {*}$core 0 $core_scan_out
+
+# fclk: ahb-lite, west edge
+set ahb_in [get_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hwdata* hready}]
+set ahb_out [get_ports {hrdata* hreadyout hresp}]
+set_input_delay {*}$fabric -max 1000 $ahb_in
+set_input_delay {*}$fabric -min 0 $ahb_in
+set_output_delay {*}$fabric -max 1000 $ahb_out
+set_output_delay {*}$fabric -min 0 $ahb_out
+
+# fclk: scan, west edge
+set_input_delay {*}$fabric 0 [get_ports "scan_in\[$fabric_chain\]"]
+set_output_delay {*}$fabric 0 [get_ports "scan_out\[$fabric_chain\]"]
+
+# reset pins
+# Both resets are asserted asynchronously into the clears of their synchronizers, and in test also
+# reach the reset nets through the scan_mode bypass. Each is bound to one core period, with no hold check.
+set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 1176 -ignore_clock_latency -from [get_ports frst_n]
+set_false_path -hold -from [get_ports frst_n]
+
+# core-register handshake
+# Request and acknowledge each enter a two-stage synchronizer. The bound keeps their settling within
+# one core period, and hold is not checked because each changes once a handshake.
+set request_sync [get_pins u_handshake.u_request_sync.stage*/D]
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks fclk] -to $request_sync
+set_false_path -hold -from [get_clocks fclk] -to $request_sync
+set acknowledge_sync [get_pins u_handshake.u_acknowledge_sync.stage*/D]
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to $acknowledge_sync
+set_false_path -hold -from [get_clocks clk] -to $acknowledge_sync
+
+# The held request is stable from before the request rises until after the acknowledge, and clk uses
+# it no earlier than one core period after the request's first synchronizer stage.
+set held [get_cells u_handshake.held_*]
+set_max_delay 1176 -ignore_clock_latency -from $held -to [get_clocks clk]
+set_false_path -hold -from $held -to [get_clocks clk]
+
+# Read data is stable from the acknowledge until the request falls, and fclk loads it two edges after
+# the acknowledge reaches its first synchronizer stage.
+set read_data [get_cells u_handshake.result*]
+set_max_delay 1176 -ignore_clock_latency -from $read_data -to [get_clocks fclk]
+set_false_path -hold -from $read_data -to [get_clocks fclk]
+
+# core reset state
+# The flag that the core is out of reset enters a two-stage synchronizer in fclk.
+set core_up_sync [get_pins u_handshake.u_core_up_sync.stage*/D]
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to $core_up_sync
+set_false_path -hold -from [get_clocks clk] -to $core_up_sync

@@ -1,0 +1,54 @@
+include = "signoff/vxu_lane.limits.toml"
+design = "designs/vxu_lane.json"
+
+[files]
+synth = "build/vxu_lane/synth.v"
+odb = "build/vxu_lane/final.odb"
+gds = "build/vxu_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vxu_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vxu_lane.sdc"]
+
+# port budgets, 1,141 ps less the tile side of each path
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = ["core_rst_n", "lane_en", "op_*", "mask_*", "ldw_*", "scat_*", "scan_in*"]
+input_ns = [0.0, 0.991]
+
+[[timing.port]]
+name = ["gather_data*"]
+output_ns = [0.0, 0.991]
+
+[[timing.port]]
+name = ["cmp_bits*", "fault_bits*", "scan_out*"]
+output_ns = [0.0, 0.941]
+
+# load and store buses, from the unit's port budgets
+[[timing.port]]
+name = ["ld_*"]
+input_ns = [0.0, 0.76]
+
+[[timing.port]]
+name = ["st_*"]
+output_ns = [0.0, 0.64]
+
+# timed only in the flow
+[[timing.port]]
+name = ["scan_en"]
+input_ns = [0.0, 0.6]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a mux-D scan flop after synthesis and stitches the four chains in the layout"
