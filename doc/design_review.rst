@@ -27,7 +27,7 @@ test or run that covers it.
        registers it. Every bypass selects per byte, taking the result where
        the byte is active and zero or the consumer's own register read
        elsewhere.
-     - ``+test=predication``
+     - ``+test=predicate``
    * - 2
      - Plan review
      - ``v8 += v0.v1``, ``v9 += v2.v3``, ``v8 += v4.v5`` in consecutive pairs.
@@ -36,7 +36,7 @@ test or run that covers it.
      - high
      - Every result in flight reaches the accumulator input, and the
        accumulator is selected again in W from the MAC result register.
-     - ``+test=mac``, ``+test=workload``
+     - ``+test=forward``, ``+test=workload``
    * - 3
      - Plan review
      - ``v8 += ...`` followed by ``v10 = v8 >> 7`` in the next pair reads the
@@ -46,7 +46,7 @@ test or run that covers it.
      - Results are forwarded in both directions between the ALU and the MAC
        unit. An ALU-slot operation, or a MAC operand a or b, that uses the
        MAC result of the previous pair waits one cycle.
-     - ``+test=mac``
+     - ``+test=forward``
    * - 4
      - Plan review
      - A store of ``v1`` in the pair after an ``ADD`` to ``v1`` stores the old
@@ -56,7 +56,7 @@ test or run that covers it.
      - Store and gather data are taken from operand a after the bypass.
        ``st_data`` and ``st_strb`` are loaded at the same edge, the strobes
        from the store's registered mask.
-     - ``+test=stores``
+     - ``+test=forward``
    * - 5
      - Plan review
      - With the length at 64, ``LD v1`` issues, then the length is set to 20
@@ -96,7 +96,7 @@ test or run that covers it.
      - high
      - Saturating forms complete in E like every other ALU operation, so no
        two ALU results meet and no operation is held behind them.
-     - ``+test=random``
+     - ``+test=predicate``, ``+test=workload``
    * - 9
      - Plan review
      - ``rst_n`` falls 200 ps after an edge at which ``iss_ready`` and
@@ -169,7 +169,7 @@ test or run that covers it.
      - high
      - Every bypass selects per byte from the youngest writer of that byte,
        and the register read in R includes the writes made at its end.
-     - ``+test=predication``, ``+test=mac``
+     - ``+test=predicate``, ``+test=forward``
    * - 17
      - Second plan review
      - An ordinary load faults on an active element after the first. The

@@ -310,7 +310,9 @@ leaves the slot empty.
 
 Codes 0x00 to 0x0F write ``vd`` under the zeroing or merging rule. When the
 ALU and MAC slots of one pair both name the same ``vd``, the ALU slot's write
-is dropped and the register receives the MAC result.
+is dropped and the register receives the MAC result. The same holds for a
+load, compact or splice in the ALU slot. Such a load still completes, reports
+done or fault and updates ``FFR``, but writes nothing.
 
 A compare writes every bit of ``P[pd]``. The bit at the lowest byte of an
 active element is the result of the comparison. Every other bit, including
@@ -321,7 +323,7 @@ always a multiple of ``ew`` between 0 and 64. It is not predicated.
 
 ``WHILELT`` writes the bit at the lowest byte of element ``e`` with
 ``(scalar_a + e < scalar_b)``, computed on signed 64-bit scalars without
-overflow, for each element ``e`` that lies inside the length and in an
+overflow, for each element ``e`` whose lowest byte lies below ``LEN`` and in an
 enabled lane. Every other bit of ``P[pd]`` is 0. It is not predicated.
 
 ``PCNT`` counts the active elements at width ``ew`` and reports the count in
@@ -431,7 +433,8 @@ Status
 ------
 
 ``sts_data`` collects the events of one cycle. ``sts_valid`` is 1 when any
-event bit is set.
+event bit is set. Count and tag bits are 0 when their valid bit is clear, and
+``sts_data`` is 0 while ``sts_valid`` is 0.
 
 .. list-table::
    :header-rows: 1
@@ -523,13 +526,17 @@ Concurrent requests on one resource
      - They take effect in issue order
    * - A lane-enable write while operations or loads are in flight
      - Issue stops, and the new enables apply once the pipeline and the load
-       queue are empty. Operations before the write see the old enables, later ones the new
+       queue are empty. Pairs issued before the write reaches the core domain see
+       the old enables, and every later pair waits and sees the new ones
    * - A load return with no queue entry or the wrong tag
      - Dropped, reported in ``sts_data[15]``, counted in ``CTRL_STATUS``
    * - An AHB-Lite access to a core-domain register while the core is in reset
      - ERROR response
    * - Two AHB-Lite writes to ``LANE_EN`` before the first is applied
      - The second replaces the first
+   * - A status event and a drop in the same cycle
+     - Both bits are set in one ``sts_data`` word. Drops are not ordered against
+       load completions, since a dropped return belongs to no queued load
 
 AHB-Lite registers
 ------------------
@@ -594,7 +601,8 @@ IDLE and BUSY transfers get a zero-wait OKAY response.
      - 0xFFFFFFFF
      - ``FFR[63:32]``
 
-A fabric-domain access completes without wait states. A core-domain access
+Register bits not listed read as 0. A fabric-domain access completes
+without wait states. A core-domain access
 crosses into ``clk`` by a request and acknowledge handshake, and
 ``hreadyout`` stays low until it completes, which takes up to about four
 ``fclk`` and four ``clk`` cycles.
@@ -610,7 +618,11 @@ pipeline and the load queue are emptied. After ``rst_n`` rises, ``LEN`` is 64,
 ``LANE_EN`` is all ones, ``FFR`` is all ones and every predicate register is
 zero. The vector registers are not reset and hold unknown values until
 written. The AHB-Lite slave keeps working and answers an access to a
-core-domain register with ERROR.
+core-domain register with ERROR. The fabric side sees the core reset through a
+synchronizer, so a core reset shorter than about three ``fclk`` cycles may go
+unseen. A core-domain access that meets such a reset waits and completes after
+it. A return on ``ld_valid`` sampled in the first three edges after
+``rst_n`` rises is ignored.
 
 While ``frst_n`` is 0, ``hreadyout`` is 0 from the moment it falls. The core
 keeps running and keeps all of its registers. A core-register access in flight
