@@ -9,12 +9,13 @@ TOP_PLACED_ODB ?= build/vxu/place.odb
 TOP_SYNTH ?= build/vxu/synth.v
 LANE_PLACE_TARGET ?= lane-place-global
 TOP_SYNTH_TARGET ?= top-synth
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_LANE_ODB ?= build/vxu_lane/global.odb
 LANE_CHAINS ?=
 TOP_CHAINS ?=
 
 .PHONY: check-slvt-lane check-slvt check-floorplan-lane check-floorplan-top check-selftest
-.PHONY: ci ci-function ci-layout
+.PHONY: ci ci-function-lane ci-function-top ci-layout
 
 # slvt share
 check-slvt-lane: $(LANE_PLACED_ODB)
@@ -70,13 +71,16 @@ $(CHECKS_DIR)/cases/floorplan_tile.odb: tests/cases/floorplan_tile.tcl tests/cas
 	  > $(CHECKS_DIR)/cases/floorplan_tile.log 2>&1 || { cat $(CHECKS_DIR)/cases/floorplan_tile.log; exit 1; }
 
 # continuous integration
-# The function checks and the layout steps run side by side, and both run to their end.
+# The function checks of each level and the layout steps run side by side, and all run to their end.
+# CI stops the tile's flow at global placement, so its checks read that database.
 ci:
-	$(MAKE) --output-sync=line --keep-going -j 2 ci-function ci-layout
+	$(MAKE) --output-sync=line --keep-going -j 3 ci-function-lane ci-function-top ci-layout
 
-ci-function:
+ci-function-lane:
 	$(SIGNOFF) run signoff/vxu_lane.toml --only $(CI_FUNCTION_CHECKS) --out build/signoff-ci-lane-function \
 	  -j $(SIGNOFF_JOBS)
+
+ci-function-top:
 	$(SIGNOFF) run signoff/vxu.toml --only $(CI_FUNCTION_CHECKS) --out build/signoff-ci-top-function \
 	  -j $(SIGNOFF_JOBS)
 
@@ -85,6 +89,6 @@ ci-layout:
 	$(MAKE) $(TOP_SYNTH_TARGET)
 	$(SIGNOFF) run signoff/vxu.toml --early $(TOP_SYNTH) --out build/signoff-ci-top-early -j $(SIGNOFF_JOBS)
 	$(MAKE) $(LANE_PLACE_TARGET)
-	$(SIGNOFF) run signoff/vxu_lane.toml --early $(LANE_PLACED_ODB) --out build/signoff-ci-lane-early \
+	$(SIGNOFF) run signoff/vxu_lane.toml --early $(CI_LANE_ODB) --out build/signoff-ci-lane-early \
 	  -j $(SIGNOFF_JOBS)
-	$(MAKE) check-floorplan-lane check-slvt-lane
+	$(MAKE) check-floorplan-lane check-slvt-lane LANE_PLACED_ODB=$(CI_LANE_ODB)

@@ -1,0 +1,122 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+THREADS ?= 6
+PYTHON ?= python3
+OPENROAD ?= openroad
+YOSYS ?= yosys
+STAMP := $(PYTHON) scripts/stamp.py
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+KIT_LIB_DIR := build/kit/lib
+KIT_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+LANE_RTL ?= rtl/vxu_pkg.sv rtl/vxu_clock_gate.sv $(sort $(wildcard rtl/vxu_lane*.sv))
+LANE_SDC ?= constraints/vxu_lane.sdc
+TOP_RTL ?= rtl/vxu_pkg.sv $(sort $(filter-out rtl/vxu_pkg.sv,$(wildcard rtl/*.sv)))
+TOP_SDC ?= constraints/vxu.sdc
+
+FLOW_COMMON := flow/kit.tcl flow/session.tcl
+
+.PHONY: all lane top FORCE
+all: lane top
+
+# unzipped liberty for abc and the timing views
+$(KIT_LIB_DIR)/.unpacked:
+	mkdir -p $(KIT_LIB_DIR)
+	for lib in $(KIT_NLDM)/asap7sc7p5t_*_{LVT,SLVT}_{SS,TT,FF}_nldm_2*.lib*; do \
+	  name=$$(basename $$lib .gz); \
+	  if [[ $$lib == *.gz ]]; then gunzip -c $$lib > $(KIT_LIB_DIR)/$$name; else cp $$lib $(KIT_LIB_DIR)/$$name; fi; \
+	done
+	touch $@
+
+# run one stage with its log and wall time
+# $(1) level dir, $(2) stage, $(3) tool command
+define run_stage
+	@mkdir -p $(1)/logs $(1)/reports
+	@echo "== $(notdir $(1)) $(2)"
+	@start=$$(date +%s); \
+	$(3) > $(1)/logs/$(2).log 2>&1; rc=$$?; \
+	echo "elapsed $$(( $$(date +%s) - start )) s, exit $$rc" | tee -a $(1)/logs/$(2).log; \
+	exit $$rc
+endef
+
+# stages of one level
+# $(1) short name, $(2) design, $(3) rtl, $(4) sdc, $(5) extra floorplan and place inputs
+define level_rules
+$(1)_ENV = DESIGN=$(2) BUILD_DIR=build/$(2) FLOW_DIR=flow THREADS=$(THREADS) \
+  KIT_LIB_DIR=$(KIT_LIB_DIR) SDC=$(4) YOSYS_MAX_THREADS=$(THREADS)
+$(1)_OPENROAD = env $$($(1)_ENV) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+
+.PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-place-global $(1)-place $(1)-clean
+$(1)-synth: build/$(2)/synth.v
+$(1)-floorplan: build/$(2)/floorplan.odb
+$(1)-place-global: build/$(2)/global.odb
+$(1)-place: build/$(2)/place.odb build/$(2)/place.png
+$(1)-clean:
+	rm -rf build/$(2)
+
+build/$(2)/stamps/synth.sha: FORCE $(KIT_LIB_DIR)/.unpacked
+	@$(STAMP) $$@ $(3) flow/synth.tcl flow/kit.tcl flow/abc_delay.script flow/$(2)/settings.tcl
+
+build/$(2)/synth.v: build/$(2)/stamps/synth.sha
+	rm -f $$@
+	$$(call run_stage,build/$(2),synth,env $$($(1)_ENV) RTL="$(3)" $(YOSYS) -c flow/synth.tcl)
+	mv build/$(2)/synth.v.tmp $$@
+
+build/$(2)/stamps/floorplan.sha: FORCE build/$(2)/synth.v $(5)
+	@$(STAMP) $$@ build/$(2)/synth.v $(4) flow/floorplan.tcl flow/scan_swap.tcl flow/pin_procs.tcl \
+	  $(FLOW_COMMON) $$(sort $$(wildcard flow/$(2)/*.tcl)) $(5)
+
+build/$(2)/floorplan.odb: build/$(2)/stamps/floorplan.sha
+	rm -f $$@
+	$$(call run_stage,build/$(2),floorplan,$$($(1)_OPENROAD) flow/floorplan.tcl)
+
+build/$(2)/stamps/global.sha: FORCE build/$(2)/floorplan.odb $(5)
+	@$(STAMP) $$@ build/$(2)/floorplan.odb $(4) flow/global_place.tcl flow/stage_report.tcl \
+	  $(FLOW_COMMON) flow/$(2)/settings.tcl $(5)
+
+build/$(2)/global.odb: build/$(2)/stamps/global.sha
+	rm -f $$@
+	$$(call run_stage,build/$(2),global,$$($(1)_OPENROAD) flow/global_place.tcl)
+
+build/$(2)/stamps/place.sha: FORCE build/$(2)/global.odb $(5)
+	@$(STAMP) $$@ build/$(2)/global.odb $(4) flow/place.tcl flow/census.tcl flow/stage_report.tcl \
+	  $(FLOW_COMMON) flow/$(2)/settings.tcl $(5)
+
+build/$(2)/place.odb: build/$(2)/stamps/place.sha
+	rm -f $$@
+	$$(call run_stage,build/$(2),place,$$($(1)_OPENROAD) flow/place.tcl)
+
+# the gui draws only on a display, so the picture is taken under xvfb
+build/$(2)/place.png: build/$(2)/place.odb flow/image.tcl
+	$$(call run_stage,build/$(2),image,env $$($(1)_ENV) STAGE=place timeout 600 \
+	  xvfb-run -a $(OPENROAD) -gui -no_init flow/image.tcl)
+endef
+
+$(eval $(call level_rules,lane,vxu_lane,$(LANE_RTL),$(LANE_SDC),))
+
+# tile abstract for the top
+LANE_VIEWS := build/vxu_lane/views/vxu_lane.lef build/vxu_lane/views/vxu_lane_ss.lib \
+  build/vxu_lane/views/vxu_lane_tt.lib build/vxu_lane/views/vxu_lane_ff.lib
+.PHONY: lane-views
+lane-views: $(LANE_VIEWS)
+lane: lane-place lane-views
+
+build/vxu_lane/stamps/views.sha: FORCE build/vxu_lane/place.odb
+	@$(STAMP) $@ build/vxu_lane/place.odb $(LANE_SDC) flow/views.tcl $(FLOW_COMMON)
+
+$(LANE_VIEWS) &: build/vxu_lane/stamps/views.sha
+	rm -f $(LANE_VIEWS)
+	$(call run_stage,build/vxu_lane,views_ss,CORNER=SS $(lane_OPENROAD) flow/views.tcl)
+	$(call run_stage,build/vxu_lane,views_tt,CORNER=TT $(lane_OPENROAD) flow/views.tcl)
+	$(call run_stage,build/vxu_lane,views_ff,CORNER=FF $(lane_OPENROAD) flow/views.tcl)
+
+$(eval $(call level_rules,top,vxu,$(TOP_RTL),$(TOP_SDC),$(LANE_VIEWS)))
+top: top-place
+
+FORCE:
+
+# checks and continuous integration
+-include mk/*.mk

@@ -1,0 +1,27 @@
+# The gui stays open after an error, so every error ends the session.
+proc take_picture {stage} {
+  global image_width register_slice
+  set build $::env(BUILD_DIR)
+  read_db $build/$stage.odb
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+  # cells only, with the register slice picked out
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Misc/Instances/*" visible false
+  if {[info exists register_slice]} {
+    select -name "$register_slice/*" -type Inst -highlight 0
+  }
+  save_image -width $image_width -area [list 0 0 [expr {[$die xMax] / double($dbu)}] \
+    [expr {[$die yMax] / double($dbu)}]] $build/$stage.png
+}
+
+source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/$::env(DESIGN)/settings.tcl
+if {[catch {take_picture $::env(STAGE)} message]} {
+  puts "image: $message"
+  exit 1
+}
+exit

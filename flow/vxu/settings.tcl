@@ -1,0 +1,33 @@
+set design vxu
+
+# synthesis
+set keep_modules {}
+set blackbox_modules {vxu_lane}
+
+# tile views, estimates from the placed tile
+set tile_master vxu_lane
+set macro_lefs {build/vxu_lane/views/vxu_lane.lef}
+set macro_libs {build/vxu_lane/views/vxu_lane_ss.lib}
+
+# floorplan
+set south_band_rows 82
+set north_band_rows 52
+set channel 2.16
+set centre_width 40.0
+set grid_step 0.432
+set core_margin_x 1.08
+set core_margin_y 0.54
+set floorplan_parts {macros pins}
+set tap_halo_x 2.16
+set tap_halo_y 0.54
+set min_layer M1
+set max_layer M7
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+
+# placement
+set place_density 0.55
+set place_routability 0
+set setup_margin_ps 0
+set congestion_iterations 15
+set image_width 900
