@@ -22,9 +22,11 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # test mode
-# scan_en opens every clock gate and scan_mode bypasses both reset synchronizers. The flow leaves
-# them free, so that shift paths get hold repair.
-if {$mode eq "func"} {
+# scan_en opens every clock gate and scan_mode bypasses both reset synchronizers. Placement and
+# setup repair hold them at 0 as in func: scan_en runs the length of the strip into 129 gate
+# enables in every tile, and its only timed use, in shift, has a 10 ns period. Hold in the shift
+# state is left to a later stage.
+if {$mode in {flow func}} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports scan_mode]
 }
