@@ -45,10 +45,11 @@ set_output_delay {*}$core -max [expr {1176 - 35 - 200}] [get_ports cmp_bits*]
 set_output_delay {*}$core -min 0 [get_ports cmp_bits*]
 
 # south edge, network and fault flags
-# The gather bus runs to the center column, so it leaves the top 700 ps and keeps 150 ps in the tile.
+# The gather bus is launched in the tile like the compare bits, so it keeps 200 ps in the tile for
+# the lane-enable gating of its 32 outputs and leaves 650 ps for the run to the centre column.
 set_input_delay {*}$core -max [expr {1176 - 35 - 150}] [get_ports scat_*]
 set_input_delay {*}$core -min 0 [get_ports scat_*]
-set_output_delay {*}$core -max [expr {1176 - 35 - 150}] [get_ports gather_data*]
+set_output_delay {*}$core -max [expr {1176 - 35 - 200}] [get_ports gather_data*]
 set_output_delay {*}$core -min 0 [get_ports gather_data*]
 set_output_delay {*}$core -max [expr {1176 - 35 - 200}] [get_ports fault_bits*]
 set_output_delay {*}$core -min 0 [get_ports fault_bits*]

@@ -6,6 +6,7 @@
     "rtl/vxu_lane.sv",
     "rtl/vxu_lane_alu.sv",
     "rtl/vxu_lane_bypass.sv",
+    "rtl/vxu_lane_enable.sv",
     "rtl/vxu_lane_mac.sv",
     "rtl/vxu_lane_mask.sv",
     "rtl/vxu_lane_regfile.sv"

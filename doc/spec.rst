@@ -877,8 +877,8 @@ than the flops of its level and would lose that offset from the budget.
    * - Gather
      - Tile gather register
      - Top network input register
-     - 700 ps
-     - 150 ps
+     - 650 ps
+     - 200 ps
    * - Scatter
      - Top network output register
      - Tile scatter register
@@ -901,8 +901,12 @@ than the flops of its level and would lose that offset from the budget.
      - 150 ps
 
 Tile side means the time from the clock to the tile's output pin, or from the
-tile's input pin to its capturing flop, and top side the rest. Every row uses
-850 ps, which leaves about 160 ps of the 1,010 ps unallocated. The
+tile's input pin to its capturing flop, and top side the rest. The gather row
+follows the rule for tile-launched paths, 650 ps and 200 ps, rather than the
+700 ps and 150 ps of the architecture's table: the lane-enable gating of 32
+outputs needs about 180 ps in the tile (run of 2026-12-20 in
+runs/2026-12-19-lane-trial.rst), while the top side used 442 ps at placement.
+Every row uses 850 ps, which leaves about 160 ps of the 1,010 ps unallocated. The
 load-write controls end at the tile's L3 register and reach the byte clock-gate
 enables only in the next cycle, which is why a load writes at L4, four edges
 after L0. The tile port budgets derive from this table. The project's flat
@@ -1015,12 +1019,8 @@ counts from the mean clock arrival at the tile's registers. Minimum delays are
      - Scatter
      - 150 ps
      - 991 ps input
-   * - ``gather_data``
-     - Gather
-     - 150 ps
-     - 991 ps output
-   * - ``cmp_bits``, ``fault_bits``
-     - Compare bits, fault flags
+   * - ``cmp_bits``, ``fault_bits``, ``gather_data``
+     - Compare bits, fault flags, gather
      - 200 ps
      - 941 ps output
    * - ``scan_in``

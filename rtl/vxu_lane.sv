@@ -54,9 +54,22 @@ module vxu_lane
   logic lane_clk;
   logic reset_n;
 
-  always_ff @(posedge clk) begin
-    lane_on <= lane_en;
-  end
+  // one copy by the root clock gate and the north outputs, one beside the south outputs
+  // A single flop cannot reach both edges inside the tile's share of the gather budget. Each copy
+  // is its own instance, which synthesis keeps, so the two are not merged.
+  logic lane_on_south;
+
+  vxu_lane_enable u_enable_north (
+    .clk     (clk),
+    .lane_en (lane_en),
+    .lane_on (lane_on)
+  );
+
+  vxu_lane_enable u_enable_south (
+    .clk     (clk),
+    .lane_en (lane_en),
+    .lane_on (lane_on_south)
+  );
 
   always_ff @(posedge clk) begin
     reset_n <= core_rst_n;
@@ -474,10 +487,10 @@ module vxu_lane
 
   // outputs, cleared while the lane is disabled
   assign cmp_bits = compare_w & {4{lane_on}};
-  assign fault_bits = fault_l0 & {4{lane_on}};
-  assign gather_data = gather_reg & {32{lane_on}};
+  assign fault_bits = fault_l0 & {4{lane_on_south}};
+  assign gather_data = gather_reg & {32{lane_on_south}};
   assign st_data = st_data_reg;
-  assign st_strb = st_strb_reg & {4{lane_on}};
+  assign st_strb = st_strb_reg & {4{lane_on_south}};
 
   // chains are stitched by the flow
   assign scan_out = 4'b0000;
