@@ -126,6 +126,59 @@ this path, for example with a second enable register beside the south pins
 loaded from the first, which forces the outputs one cycle later, or the
 gather budget has to change.
 
+Runs 5 and 6, 2026-12-20: a lane-enable flop at each edge
+----------------------------------------------------------
+
+The RTL now has two lane-enable flops, each in its own instance of
+``vxu_lane_enable``, which synthesis keeps as a hierarchy: a plain duplicate
+register was merged back into one flop by synthesis, even with a keep
+attribute on its wire or on its process. ``flow/vxu_lane/anchors.tcl`` fixes
+the north copy at 85% of the tile height, beside the root clock gate, and the
+south copy at 8%, beside the south pins. The input of the south copy, 97 um
+from the ``lane_en`` pin, met its 150 ps. Run 5 still missed on the gating
+itself::
+
+  u_enable_south/lane_on$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)   69.4
+  ... two inverters, two BUFx12f to 40 loads ...           147.4
+  _11497_/Y (NOR2x2_ASAP7_75t_SL)                          163.6
+  output1995/Y (BUFx6f_ASAP7_75t_SL)                       183.5
+  -34.0   slack (VIOLATED)      gather_data[4], 150 ps inside the tile
+
+The wire is negligible here: the flop, a fanout of 40, the gate and the port
+buffer need about 180 ps. The gather bus is launched in the tile like the
+compare bits and fault flags, for which the plan review set a split of 650 ps
+at the top and 200 ps in the tile. Run 6 gives the gather bus that split; its
+top side used 442 ps at placement, against 650 ps. The tile then placed at
++22.8 ps (TNS 0) and shows -14.1 ps with global-route parasitics, on
+``mac_result_m[28]``, the accumulate stage of the MAC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - WNS placed (ps)
+     - TNS placed (ps)
+     - WNS global route (ps)
+     - TNS global route (ps)
+   * - 5
+     - second lane-enable flop at the south edge
+     - -25.6
+     - -645
+     - -34.0
+     - -874
+   * - 6
+     - gather budget 200 ps in the tile
+     - +22.8
+     - 0
+     - -14.1
+     - -79
+
+Run 6 in figures: 27,458 cells after placement (1,808 scan ties, 1,763
+buffers, 1,804 flops, 129 clock gates), 198 SLVT (0.7%), 3,115 um2 of cells
+in a core of 5,929 um2 (52.5%), and 17,247 cells and 1,970 um2 in the register
+slice.
+
 Not done
 --------
 
