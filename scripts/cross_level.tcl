@@ -1,4 +1,4 @@
-# Cross-level budget table of the top, timed with the tile's Liberty view.
+# Cross-level budget table of the top, timed with the tile's Liberty view and placement parasitics.
 # Usage: openroad -exit scripts/cross_level.tcl with DESIGN=vxu FLOW_DIR=flow BUILD_DIR=build/vxu
 # THREADS KIT_LIB_DIR SDC and ODB (the placed or routed top) in the environment.
 
@@ -13,9 +13,7 @@ foreach name {ODB SDC} {
 read_db $::env(ODB)
 read_sdc $::env(SDC)
 source $kit_dir/setRC.tcl
-if {[catch {estimate_parasitics -global_routing}]} {
-  estimate_parasitics -placement
-}
+estimate_parasitics -placement
 
 # rows of the budget table: name, tile pins, direction, top-side budget in ps
 set rows {
@@ -52,7 +50,7 @@ foreach row $rows {
   }
 
   # worst path through the row's pins, and the arrival at the tile pin on it
-  set ends [find_timing_paths -through $pins -path_delay max -group_path_count 1 -sort_by_slack]
+  set ends [find_timing_paths -through $pins -to [get_clocks clk] -path_delay max -group_path_count 1 -sort_by_slack]
   if {[llength $ends] == 0} {
     puts "cross_level: FAIL, no timed path through $label"
     incr failures
@@ -61,10 +59,12 @@ foreach row $rows {
   set end [lindex $ends 0]
   set slack [expr {[get_property $end slack]}]
   set pin_arrival ""
+  set tile_pin ""
   foreach point [get_property $end points] {
     set pin [get_property $point pin]
     if {[lsearch -exact $pins $pin] >= 0} {
       set pin_arrival [get_property $point arrival]
+      set tile_pin $pin
     }
   }
   if {$pin_arrival eq ""} {
@@ -74,12 +74,24 @@ foreach row $rows {
   }
 
   # top side: from the launch to the tile pin, or from the tile pin to the capture with its setup
+  # The tile view of a placed tile carries the delay of its unbuilt clock net as a clock-tree
+  # path, which the top subtracts from each clock-to-output arc while its clocks are ideal. The
+  # tile side of a tile-launched row is therefore read from the arc itself, and the slack is
+  # rebuilt from the two sides.
   if {$direction eq "in"} {
     set top_side $pin_arrival
     set tile_side [expr {$period - $slack - $pin_arrival}]
   } else {
-    set tile_side $pin_arrival
     set top_side [expr {$period - $slack - $pin_arrival}]
+    set tile_clk [get_pins -of_objects [get_cells -of_objects $tile_pin] -filter "name == clk"]
+    set arc [get_timing_edges -from $tile_clk -to $tile_pin]
+    if {[llength $arc] != 1} {
+      puts "cross_level: FAIL, no clock-to-output arc for [get_full_name $tile_pin]"
+      incr failures
+      continue
+    }
+    set tile_side [expr {max([get_property $arc delay_max_rise], [get_property $arc delay_max_fall])}]
+    set slack [expr {$period - $top_side - $tile_side}]
   }
   set verdict [expr {$top_side <= $budget && $slack >= 0 ? "within" : "over"}]
   if {$verdict ne "within"} {
