@@ -25,11 +25,7 @@ name = ["core_rst_n", "lane_en", "op_*", "mask_*", "ldw_*", "scat_*", "scan_in*"
 input_ns = [0.0, 0.991]
 
 [[timing.port]]
-name = ["gather_data*"]
-output_ns = [0.0, 0.991]
-
-[[timing.port]]
-name = ["cmp_bits*", "fault_bits*", "scan_out*"]
+name = ["cmp_bits*", "fault_bits*", "gather_data*", "scan_out*"]
 output_ns = [0.0, 0.941]
 
 # load and store buses, from the unit's port budgets
