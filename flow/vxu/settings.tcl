@@ -11,13 +11,15 @@ set macro_libs {build/vxu_lane/views/vxu_lane_ss.lib}
 
 # floorplan
 set south_band_rows 82
-set north_band_rows 52
+# 70 rows bring the north band's buses beside the centre column, about 310 wires, to 45% of
+# its M4 and M6 tracks, which leaves room for the top's logic that meets them there.
+set north_band_rows 70
 set channel 2.16
 set centre_width 40.0
 set grid_step 0.432
 set core_margin_x 1.08
 set core_margin_y 0.54
-set floorplan_parts {macros pins}
+set floorplan_parts {macros anchors pins}
 set tap_halo_x 2.16
 set tap_halo_y 0.54
 set min_layer M1
