@@ -406,6 +406,44 @@ used if it held all of it. The AHB-Lite slave and the repeaters of the long
 wires are placed in the bands. These figures are set again from the first
 synthesis.
 
+The first synthesis set these figures again (runs/2026-12-19-lane-trial.rst and
+runs/2026-12-20-top-congestion.rst). A tile holds 26,524 cells and about
+3,150 um2 of placed cell area, 17% over the estimate, so at 52% it is
+58.752 × 105.840 um (392 rows). The top's own logic is 23,606 cells. Global
+routing of the trial floorplan overflowed in the north band west of the centre
+column, where the issue and broadcast logic meets the buses to the west tiles,
+and the north band was raised to 18.90 um (70 rows). The south band stayed at
+22.14 um with no overflow. The die is then 1,021.680 × 147.960 um, an aspect
+ratio of 6.91:1. A ratio of 6:1 does not hold with the tile as synthesized: at
+this height it would need tiles of about 50.4 um, which is a starting
+utilization of about 61% instead of 52%, and with the tile as it is it would
+need a height of 170 um, 22 um of band with nothing in it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Planned (um)
+     - Placed (um)
+   * - Die
+     - 856 × 142
+     - 1,021.680 × 147.960
+   * - North band
+     - 14
+     - 18.90
+   * - South band
+     - 22
+     - 22.14
+   * - Tile
+     - 49 × 106
+     - 58.752 × 105.840
+   * - Centre column
+     - 40
+     - 40.176
+   * - Channel between tiles
+     - 2
+     - 2.16
+
 The band heights are checked against the horizontal wires beside the centre
 column, where the wires of eight tiles meet. The top's horizontal wires run on
 M4 (48 nm pitch) and M6 (64 nm pitch).

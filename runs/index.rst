@@ -109,3 +109,48 @@ DRC and IR drop are not measured before routing.
      - 1,137
      - n/a
      - runs/2026-12-19-top-trial.rst
+   * - 2026-12-20 top 6
+     - vxu
+     - global route (estimate)
+     - +4.3
+     - 0
+     - -113.6
+     - 776
+     - n/a
+     - runs/2026-12-20-top-congestion.rst
+   * - 2026-12-20 top 7
+     - vxu
+     - global route (estimate)
+     - +61.3
+     - 0
+     - -80.2
+     - 63
+     - n/a
+     - runs/2026-12-20-top-congestion.rst
+   * - 2026-12-20 top 8
+     - vxu
+     - global route (estimate)
+     - +17.3
+     - 0
+     - -28.9
+     - 0
+     - n/a
+     - runs/2026-12-20-top-congestion.rst
+   * - 2026-12-20 top 9
+     - vxu
+     - global route (estimate)
+     - +75.1
+     - 0
+     - -22.3
+     - 78
+     - n/a
+     - runs/2026-12-20-top-congestion.rst
+   * - 2026-12-20 top 10
+     - vxu
+     - global route (estimate)
+     - +91.5
+     - 0
+     - -5.4
+     - 0
+     - n/a
+     - runs/2026-12-20-top-congestion.rst
