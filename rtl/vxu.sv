@@ -128,12 +128,12 @@ module vxu
   logic                ld_mask_pred;
   logic [15:0]         ld_mask_select;
   logic [1:0]          ld_mask_ew;
-  logic                e_alu_pred;
-  logic [15:0]         e_alu_select;
-  logic                e_alu_bypass;
-  logic                e_mac_pred;
-  logic [15:0]         e_mac_select;
-  logic                e_mac_bypass;
+  logic                r_alu_pred;
+  logic [15:0]         r_alu_select;
+  logic                r_alu_bypass;
+  logic                r_mac_pred;
+  logic [15:0]         r_mac_select;
+  logic                r_mac_bypass;
   logic                e_pwrite;
   logic                e_whilelt;
   logic [1:0]          e_ew;
@@ -196,12 +196,12 @@ module vxu
     .ld_mask_pred    (ld_mask_pred),
     .ld_mask_select  (ld_mask_select),
     .ld_mask_ew      (ld_mask_ew),
-    .e_alu_pred      (e_alu_pred),
-    .e_alu_select    (e_alu_select),
-    .e_alu_bypass    (e_alu_bypass),
-    .e_mac_pred      (e_mac_pred),
-    .e_mac_select    (e_mac_select),
-    .e_mac_bypass    (e_mac_bypass),
+    .r_alu_pred      (r_alu_pred),
+    .r_alu_select    (r_alu_select),
+    .r_alu_bypass    (r_alu_bypass),
+    .r_mac_pred      (r_mac_pred),
+    .r_mac_select    (r_mac_select),
+    .r_mac_bypass    (r_mac_bypass),
     .e_pwrite        (e_pwrite),
     .e_whilelt       (e_whilelt),
     .e_ew            (e_ew),
@@ -225,6 +225,7 @@ module vxu
 
   // predicates, first-fault register, length and masks
   logic [LANES-1:0]    lane_en;
+  logic [LANES-1:0]    lane_en_next;
   logic [VBYTES-1:0]   mask_alu;
   logic [VBYTES-1:0]   mask_mac;
   logic [VBYTES-1:0]   mask_len;
@@ -240,13 +241,13 @@ module vxu
     .clk          (clk),
     .rst_sync_n   (core_rst_sync_n),
     .scan_en      (scan_en),
-    .lane_en      (lane_en),
-    .e_alu_pred   (e_alu_pred),
-    .e_alu_select (e_alu_select),
-    .e_alu_bypass (e_alu_bypass),
-    .e_mac_pred   (e_mac_pred),
-    .e_mac_select (e_mac_select),
-    .e_mac_bypass (e_mac_bypass),
+    .lane_en_next (lane_en_next),
+    .r_alu_pred   (r_alu_pred),
+    .r_alu_select (r_alu_select),
+    .r_alu_bypass (r_alu_bypass),
+    .r_mac_pred   (r_mac_pred),
+    .r_mac_select (r_mac_select),
+    .r_mac_bypass (r_mac_bypass),
     .e_pwrite     (e_pwrite),
     .e_whilelt    (e_whilelt),
     .e_ew         (e_ew),
@@ -397,6 +398,7 @@ module vxu
     .len          (len),
     .ffr          (ffr),
     .lane_en      (lane_en),
+    .lane_en_next (lane_en_next),
     .lane_pending (lane_pending)
   );
 
@@ -461,13 +463,21 @@ module vxu
     .core_wdata    (core_wdata)
   );
 
-  // lane tiles
+  // tile resets, one flop beside each tile
+  // The flops hold the reset active high, and keep stops synthesis from merging them with each
+  // other or with the flops that load the synchronized reset itself.
+  logic [LANES-1:0]      tile_reset;
   logic [LANES-1:0][3:0] lane_scan_out;
 
   for (genvar i = 0; i < LANES; i++) begin : gen_lane
+    (* keep *)
+    always_ff @(posedge clk) begin
+      tile_reset[i] <= !core_rst_sync_n;
+    end
+
     vxu_lane u_lane (
       .clk          (clk),
-      .core_rst_n   (core_rst_sync_n),
+      .core_rst_n   (!tile_reset[i]),
       .lane_en      (lane_en[i]),
       .op_alu_valid (op_alu_valid),
       .op_alu_code  (op_alu_code),

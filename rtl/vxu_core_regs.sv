@@ -20,6 +20,7 @@ module vxu_core_regs
   input  logic [VBYTES-1:0]   ffr,
 
   output logic [LANES-1:0]    lane_en,
+  output logic [LANES-1:0]    lane_en_next,
   output logic                lane_pending
 );
 
@@ -51,6 +52,9 @@ module vxu_core_regs
       lane_pending <= 1'b0;
     end
   end
+
+  // enables after the next edge, for the mask registers
+  assign lane_en_next = !rst_sync_n ? '1 : (apply ? lane_request : lane_en);
 
   // dropped returns, saturating
   always_ff @(posedge clk) begin

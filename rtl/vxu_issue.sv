@@ -51,13 +51,15 @@ module vxu_issue
   output logic [15:0]         ld_mask_select,
   output logic [1:0]          ld_mask_ew,
 
+  // register read stage
+  output logic                r_alu_pred,
+  output logic [15:0]         r_alu_select,
+  output logic                r_alu_bypass,
+  output logic                r_mac_pred,
+  output logic [15:0]         r_mac_select,
+  output logic                r_mac_bypass,
+
   // execute stage
-  output logic                e_alu_pred,
-  output logic [15:0]         e_alu_select,
-  output logic                e_alu_bypass,
-  output logic                e_mac_pred,
-  output logic [15:0]         e_mac_select,
-  output logic                e_mac_bypass,
   output logic                e_pwrite,
   output logic                e_whilelt,
   output logic [1:0]          e_ew,
@@ -448,25 +450,26 @@ module vxu_issue
   assign ld_mask_pred = alu_data[D].pred;
   assign ld_mask_ew = alu_data[D].ew;
 
-  // Governing predicate selects for the mask stage, one-hot and registered ahead of E.
+  // Governing predicate selects for the mask registers, one-hot in R.
   // A whilelt or rdffr writes its predicate at the end of W, so the operation right
   // behind it takes the value from the top's W register instead.
   logic early_write;
 
   assign early_write = alu_ctrl[E].whilelt || alu_ctrl[E].rdffr;
 
-  always_ff @(posedge clk) begin
-    e_alu_bypass <= early_write && (alu_data[E].pd == alu_data[R].pg);
-    e_mac_bypass <= early_write && (alu_data[E].pd == mac_data[R].pg);
+  assign r_alu_pred = alu_data[R].pred;
+  assign r_mac_pred = mac_data[R].pred;
+  assign r_alu_bypass = early_write && (alu_data[E].pd == alu_data[R].pg);
+  assign r_mac_bypass = early_write && (alu_data[E].pd == mac_data[R].pg);
+
+  always_comb begin
     for (int p = 0; p < 16; p++) begin
-      e_alu_select[p] <= (alu_data[R].pg == 4'(p)) && !(early_write && (alu_data[E].pd == 4'(p)));
-      e_mac_select[p] <= (mac_data[R].pg == 4'(p)) && !(early_write && (alu_data[E].pd == 4'(p)));
+      r_alu_select[p] = (alu_data[R].pg == 4'(p)) && !(early_write && (alu_data[E].pd == 4'(p)));
+      r_mac_select[p] = (mac_data[R].pg == 4'(p)) && !(early_write && (alu_data[E].pd == 4'(p)));
     end
   end
 
   // execute stage
-  assign e_alu_pred = alu_data[E].pred;
-  assign e_mac_pred = mac_data[E].pred;
   assign e_pwrite = early_write;
   assign e_whilelt = alu_ctrl[E].whilelt;
   assign e_ew = alu_data[E].ew;

@@ -4,15 +4,17 @@ module vxu_pred
   input  logic                clk,
   input  logic                rst_sync_n,
   input  logic                scan_en,
-  input  logic [LANES-1:0]    lane_en,
+  input  logic [LANES-1:0]    lane_en_next,
+
+  // register read stage
+  input  logic                r_alu_pred,
+  input  logic [15:0]         r_alu_select,
+  input  logic                r_alu_bypass,
+  input  logic                r_mac_pred,
+  input  logic [15:0]         r_mac_select,
+  input  logic                r_mac_bypass,
 
   // execute stage
-  input  logic                e_alu_pred,
-  input  logic [15:0]         e_alu_select,
-  input  logic                e_alu_bypass,
-  input  logic                e_mac_pred,
-  input  logic [15:0]         e_mac_select,
-  input  logic                e_mac_bypass,
   input  logic                e_pwrite,
   input  logic                e_whilelt,
   input  logic [1:0]          e_ew,
@@ -79,18 +81,27 @@ module vxu_pred
     return value;
   endfunction
 
-  // length and lane bits
-  logic [VBYTES-1:0] len_lane;
+  // length and lane bits, registered from their values after the next edge
+  logic [LEN_BITS-1:0] len_next;
+  logic [VBYTES-1:0]   len_lane_next;
+  logic [VBYTES-1:0]   len_lane;
+
+  assign len_next = !rst_sync_n ? LEN_BITS'(VBYTES) : (e_setlen ? e_value : len);
 
   always_comb begin
     for (int b = 0; b < VBYTES; b++) begin
-      len_lane[b] = (LEN_BITS'(b) < len) && lane_en[b / 4];
+      len_lane_next[b] = (LEN_BITS'(b) < len_next) && lane_en_next[b / 4];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    len_lane <= len_lane_next;
   end
 
   // whilelt and rdffr results, written at the end of W
   logic [LEN_BITS+1:0] while_limit;
   logic [VBYTES-1:0]   while_bits;
+  logic [VBYTES-1:0]   early_value;
   logic                early_clk;
   logic [VBYTES-1:0]   early_data;
 
@@ -109,14 +120,11 @@ module vxu_pred
     .gated_clk   (early_clk)
   );
 
-  always_ff @(posedge early_clk) begin
-    early_data <= e_whilelt ? (while_bits & len_lane & lowest_bytes(e_ew)) : ffr;
-  end
+  assign early_value = e_whilelt ? (while_bits & len_lane & lowest_bytes(e_ew)) : ffr;
 
-  // mask stage
-  assign mask_alu = (e_alu_pred ? (pick(e_alu_select) | ({VBYTES{e_alu_bypass}} & early_data)) : '1) & len_lane;
-  assign mask_mac = (e_mac_pred ? (pick(e_mac_select) | ({VBYTES{e_mac_bypass}} & early_data)) : '1) & len_lane;
-  assign mask_len = len_lane;
+  always_ff @(posedge early_clk) begin
+    early_data <= early_value;
+  end
 
   // load active bytes, in the cycle after issue
   logic [VBYTES-1:0] ld_governing;
@@ -159,17 +167,66 @@ module vxu_pred
 
   assign pcnt_count = count_tree[1];
 
+  // predicate writes at the end of W, reset aside
+  logic [15:0]       result_write;
+  logic [VBYTES-1:0] result_data;
+
+  assign result_data = w_pwrite ? early_data : cmp_data;
+
+  always_comb begin
+    for (int p = 0; p < 16; p++) begin
+      result_write[p] = (w_pwrite || w_cmp) && (w_pd == 4'(p));
+    end
+  end
+
+  // mask stage
+  // The masks are formed in R from the predicates, length and lane enables as they will stand
+  // after the next edge, so that E drives the tiles from registers. A compare that writes the
+  // governing predicate at that edge is taken from cmp_last in E instead, because its bits reach
+  // the top late from the tiles.
+  function automatic logic [VBYTES-1:0] governing_next(input logic pred, input logic [15:0] select,
+                                                       input logic bypass);
+    logic              written;
+    logic [VBYTES-1:0] governing;
+    written = |(select & result_write);
+    governing = ({VBYTES{rst_sync_n}} & (pick(select & ~result_write) | ({VBYTES{written && w_pwrite}} & early_data)))
+                | ({VBYTES{bypass}} & early_value);
+    return (pred ? governing : '1) & len_lane_next;
+  endfunction
+
+  function automatic logic [VBYTES-1:0] compare_next(input logic pred, input logic [15:0] select);
+    logic written;
+    written = |(select & result_write);
+    return {VBYTES{pred && rst_sync_n && written && !w_pwrite}} & element_w & len_lane_next;
+  endfunction
+
+  logic [VBYTES-1:0] governing_alu;
+  logic [VBYTES-1:0] governing_mac;
+  logic [VBYTES-1:0] compare_alu;
+  logic [VBYTES-1:0] compare_mac;
+
+  always_ff @(posedge clk) begin
+    governing_alu <= governing_next(r_alu_pred, r_alu_select, r_alu_bypass);
+    governing_mac <= governing_next(r_mac_pred, r_mac_select, r_mac_bypass);
+    compare_alu <= compare_next(r_alu_pred, r_alu_select);
+    compare_mac <= compare_next(r_mac_pred, r_mac_select);
+  end
+
+  assign mask_alu = governing_alu | (compare_alu & cmp_last);
+  assign mask_mac = governing_mac | (compare_mac & cmp_last);
+  assign mask_len = len_lane;
+
   // predicate registers, one clock gate each and a single write port in W
   logic [VBYTES-1:0] write_data;
 
-  assign write_data = {VBYTES{rst_sync_n}} & (w_pwrite ? early_data : cmp_data);
+  assign write_data = {VBYTES{rst_sync_n}} & result_data;
 
   for (genvar p = 0; p < 16; p++) begin : gen_pred
     logic write;
     logic pred_clk;
     logic [VBYTES-1:0] value;
 
-    assign write = !rst_sync_n || ((w_pwrite || w_cmp) && (w_pd == 4'(p)));
+    assign write = !rst_sync_n || result_write[p];
 
     vxu_clock_gate u_gate (
       .clk         (clk),
