@@ -194,7 +194,13 @@ Masks
 
 The top forms for each tile, in E, the governing bits ``g`` of the ALU-slot and
 MAC-slot operations and the length and lane bits ``(b < LEN) & LANE_EN``, and
-the tile loads them at edge ``s+4``. The tile expands the governing bits by the
+the tile loads them at edge ``s+4``. Most of the work is done a cycle earlier:
+in R the top selects the value that ``P[pg]`` will hold after edge ``s+3``,
+with any write at that edge, ANDs it with the length and lane bits of that
+edge, and registers the result. A compare that writes ``P[pg]`` at edge
+``s+3`` sends its bits from the tiles too late for R, so its term is added in
+E from registered compare bits. E then holds only that register, one gate and
+the wire to the tile. The tile expands the governing bits by the
 element width, so every byte of an element takes the bit of its lowest byte.
 
 For an operation governed by a predicate that a compare of the previous pair
@@ -633,14 +639,12 @@ data flops are not reset. ``iss_ready``, ``sts_valid``, ``st_valid`` and
 synchronizer output is low, so they fall as soon as the reset is asserted
 rather than at the next edge.
 
-Each tile receives the core reset on ``core_rst_n`` and registers it, so an
-enabled tile enters and leaves reset one edge after the top. In that edge a
+Each tile receives the core reset on ``core_rst_n`` from a flop of its own at
+the top, and registers it again, so a tile enters and leaves reset two edges
+after the top. In that edge a
 tile can still write its register slice, which does no harm because the
-vector registers are not defined after a reset. A disabled lane takes the
-reset only after the top's restored lane enable has reopened its clock gate.
-A reset too short to reach it leaves the lane as it was frozen, which is
-idle, because lane enables change only with the pipeline and the load queue
-empty.
+vector registers are not defined after a reset. The lane clock gate is held open
+while the tile is in reset, so a disabled lane clears its valid bits as well.
 
 Either reset can be asserted alone, and the other domain keeps running.
 
@@ -898,7 +902,7 @@ than the flops of its level and would lose that offset from the budget.
      - 700 ps
      - 150 ps
    * - Byte-active mask
-     - Top predicate register
+     - Top mask register
      - Tile mask register
      - 700 ps
      - 150 ps
@@ -933,7 +937,7 @@ than the flops of its level and would lose that offset from the budget.
      - 700 ps
      - 150 ps
    * - Core reset
-     - Top reset synchronizer
+     - Top tile-reset flop
      - Tile reset register
      - 700 ps
      - 150 ps
