@@ -92,9 +92,11 @@ Open, each also listed in `signoff/pending` where sign-off judges it:
   arcs directly.
 - The register slice is not held in four byte columns: one region per byte
   stopped global placement (GPL-0301).
-- Coverage is not yet measured or in CI.
-- The skew script, the scan shift simulation, the four-state reset simulation
-  and the register-file port table are not written yet.
+- Coverage is not in CI yet. Measured once by `signoff run --only coverage`
+  on the top (2026-12-20): 99.6% of lines and 99.1% of branches.
+- The skew script, the scan shift simulation and the register-file port table
+  are not written yet. The four-state reset check runs with
+  `make check-reset-x` and passes.
 
 Mutant survivors, each still waiting for a better test (CI run of
 2026-12-20): on the top, 45 of 50 caught. Two sit in the request synchronizer
