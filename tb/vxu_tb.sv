@@ -451,6 +451,7 @@ module vxu_tb;
 
   pair_request_t pair_requests[$];
   real clk_edge_time;
+  real last_accept_time;
 
   always @(posedge clk)
     clk_edge_time = $realtime;
@@ -492,6 +493,7 @@ module vxu_tb;
         $display("pair %0d at cycle %0d: op %h a %h b %h", board.pair_count + 1, cycle, request.op, request.a,
                  request.b);
       board.accept(request.op, request.a, request.b, request.data, request.flags, cycle);
+      last_accept_time = $realtime;
       void'(pair_requests.pop_front());
       @(posedge clk);
       #(SKEW / 2.0);
@@ -571,10 +573,14 @@ module vxu_tb;
     any_event = sts_data[7] | sts_data[8] | sts_data[13] | sts_data[14] | sts_data[15];
     if (sts_valid && !any_event)
       fail($sformatf("sts_valid with no event, status %h", sts_data));
-    if (!sts_valid && any_event && cycles_in_run > 4)
-      fail($sformatf("status events %h without sts_valid", sts_data));
+    if (!sts_valid && sts_data !== 16'h0 && cycles_in_run > 4)
+      fail($sformatf("status %h without sts_valid", sts_data));
     if (!sts_valid)
       return;
+    if (!sts_data[7] && sts_data[6:0] != 7'h0)
+      fail($sformatf("count bits set without count_valid, status %h", sts_data));
+    if (!sts_data[8] && sts_data[12:9] != 4'h0)
+      fail($sformatf("issue tag bits set without ld_issued, status %h", sts_data));
     if (sts_data[7]) begin
       if (board.expect_counts.size() == 0)
         fail($sformatf("unexpected count %0d", sts_data[6:0]));
@@ -586,6 +592,8 @@ module vxu_tb;
       end
     end
     if (sts_data[8]) begin
+      issue_reports++;
+      last_issue_report_time = $realtime;
       if (board.expect_issues.size() == 0)
         fail($sformatf("unexpected load issue, tag %0d", sts_data[12:9]));
       else begin
@@ -613,6 +621,13 @@ module vxu_tb;
 
   // edges since the core left reset
   int cycles_in_run;
+  logic rst_n_at_edge;
+  int issue_reports;
+  real last_issue_report_time;
+
+  // only the valid outputs are forced at once, so the status word is judged from the first edge in reset
+  always @(posedge clk)
+    rst_n_at_edge = rst_n;
 
   always @(clk_sample) begin
     cycle++;
@@ -621,6 +636,8 @@ module vxu_tb;
       if (!rst_n) begin
         if (iss_ready !== 1'b0 || sts_valid !== 1'b0 || st_valid !== 1'b0)
           fail($sformatf("in core reset: iss_ready %b sts_valid %b st_valid %b", iss_ready, sts_valid, st_valid));
+        if (!rst_n_at_edge && sts_data !== 16'h0)
+          fail($sformatf("in core reset: status %h", sts_data));
       end
       else begin
         if (st_valid)
@@ -767,6 +784,50 @@ module vxu_tb;
     if (board.drops_seen != board.drops_expected)
       fail($sformatf("dropped returns: exp %0d seen %0d", board.drops_expected, board.drops_seen));
     lsu_junk_percent = junk_percent;
+  endtask
+
+  // two core-register transfers back to back, the second address phase in the first one's data phase
+  task automatic core_pair(bit first_write, logic [31:0] first_addr, logic [31:0] first_data,
+                           logic [31:0] first_expected, logic [31:0] second_addr, logic [31:0] second_expected);
+    int waits;
+    next_fcycle();
+    hsel = 1;
+    haddr = first_addr;
+    htrans = HTRANS_NONSEQ;
+    hwrite = first_write;
+    hsize = HSIZE_WORD;
+    @(fclk_sample);
+    if (!hready)
+      fail("core pair: first address phase not accepted at once");
+    next_fcycle();
+    haddr = second_addr;
+    hwrite = 0;
+    hwdata = first_data;
+    waits = 0;
+    do begin
+      @(fclk_sample);
+      waits++;
+    end while (!hreadyout && waits < 200);
+    if (!hreadyout || hresp)
+      fail($sformatf("core pair: transfer at %h not completed with okay", first_addr));
+    else if (!first_write && hrdata != first_expected)
+      fail($sformatf("core pair: read of %h exp %h seen %h", first_addr, first_expected, hrdata));
+    next_fcycle();
+    hsel = 0;
+    htrans = HTRANS_IDLE;
+    haddr = 32'h0;
+    hwdata = 32'h0;
+    waits = 0;
+    do begin
+      @(fclk_sample);
+      waits++;
+    end while (!hreadyout && waits < 200);
+    if (!hreadyout || hresp)
+      fail($sformatf("core pair: transfer at %h behind %h not completed with okay", second_addr, first_addr));
+    else if (hrdata != second_expected)
+      fail($sformatf("core pair: read of %h behind %h exp %h seen %h", second_addr, first_addr, second_expected,
+                     hrdata));
+    next_fcycle();
   endtask
 
   // ahb-lite master, one transfer at a time
@@ -1505,6 +1566,45 @@ module vxu_tb;
       end
   endtask
 
+  // A load waits at issue until an alu or mac write to its destination has landed. For a writer accepted
+  // at edge n into an empty unit that write is at edge n+5 (alu) or n+6 (mac), and the load's issue
+  // report cannot appear before the cycle that follows it.
+  task automatic load_behind_write(bit from_mac, int distance);
+    logic [4:0] target;
+    real start;
+    int reports;
+    int waited;
+    int cycles;
+    int earliest;
+    target = 5'(rng.range(8, 15));
+    drain();
+    if (from_mac)
+      send(NONE, mac(2'(rng.range(0, 2)), target, 5'(rng.range(0, 7)), 5'(rng.range(0, 7)), rng.chance(50),
+                     rng.chance(50), 4'(rng.range(1, 7))));
+    else
+      send(arith(6'(rng.range(0, 15)), 2'(rng.range(0, 2)), target, 5'(rng.range(0, 7)), 5'(rng.range(0, 7)),
+                 rng.chance(50), rng.chance(50), 4'(rng.range(1, 7))));
+    start = last_accept_time;
+    for (int i = 1; i < distance; i++)
+      send(store(5'(rng.range(0, 7))));
+    reports = issue_reports;
+    send_load(load(target, 4'(rng.range(0, 15)), 2'(rng.range(0, 2)), rng.chance(50), rng.chance(50),
+                   4'(rng.range(1, 7))), NONE, rng.vector(), '0);
+    waited = 0;
+    while (issue_reports == reports && waited < 40) begin
+      next_cycle();
+      waited++;
+    end
+    cycles = int'((last_issue_report_time - start) / clk_period);
+    earliest = from_mac ? 7 : 6;
+    if (issue_reports == reports)
+      fail($sformatf("load behind a %s write: no issue report", from_mac ? "mac" : "alu"));
+    else if (cycles < earliest)
+      fail($sformatf("load behind a %s write at distance %0d: issue report %0d cycles after the writer, exp at least %0d",
+                     from_mac ? "mac" : "alu", distance, cycles, earliest));
+    send(store(target));
+  endtask
+
   task automatic test_loads();
     logic [3:0] tag;
     lsu_delay_min = 0;
@@ -1583,6 +1683,15 @@ module vxu_tb;
       send(store(0, EW_BYTE, 1, 14));
     end
     drain();
+
+    // loads behind writes to their destination
+    lsu_delay_min = 0;
+    lsu_delay_max = 2;
+    for (int round = 0; round < 2; round++)
+      for (int distance = 1; distance <= 3; distance++) begin
+        load_behind_write(1, distance);
+        load_behind_write(0, distance);
+      end
 
     // wrong tag, empty queue and early returns are dropped
     lsu_delay_min = 4;
@@ -1830,6 +1939,10 @@ module vxu_tb;
   endtask
 
   task automatic test_core_reset();
+    logic [31:0] data;
+    bit error;
+    real finish_time;
+    real release_time;
     lsu_delay_min = 0;
     lsu_delay_max = 3;
     init_registers();
@@ -1888,6 +2001,60 @@ module vxu_tb;
       send(store(13));
       drain();
     end
+
+    // returns sampled and still on their way to the register when the reset asserts
+    lsu_delay_min = 0;
+    lsu_delay_max = 0;
+    for (int stage = 0; stage < 4; stage++) begin
+      send_load(load(10, 4'(stage)), NONE, rng.vector(), '0);
+      send_load(load(11, 4'(stage + 4), EW_BYTE, 1, 0, 0, 1), NONE, rng.vector(), element_fault(EW_BYTE, 5));
+      do
+        @(clk_sample);
+      while (ld_valid !== 1'b1);
+      repeat (stage)
+        @(clk_sample);
+      next_cycle();
+      core_reset_assert();
+      repeat (4)
+        next_cycle();
+      core_reset_release();
+      send_load(load(12, 4'(8 + stage)), NONE, rng.vector(), '0);
+      foreach (board.stale_tags[i])
+        junk(board.stale_tags[i]);
+      board.stale_tags.delete();
+      send(store(12));
+      drain();
+      ahb_expect(REG_FFR_LO, 32'hFFFF_FFFF);
+      ahb_expect(REG_CTRL_STATUS, ctrl_status_expected());
+      next_cycle();
+    end
+    lsu_delay_max = 3;
+
+    // a core-register read that meets a long core reset ends inside it, with an error or the value from before it
+    for (int step = 0; step < 16; step++) begin
+      send_setlen(37);
+      drain();
+      fork
+        begin
+          ahb_access(0, REG_LENGTH, 0, HSIZE_WORD, HTRANS_NONSEQ, data, error);
+          finish_time = $realtime;
+        end
+        begin
+          repeat (step)
+            next_cycle();
+          core_reset_assert();
+          repeat (30)
+            next_cycle();
+          release_time = $realtime;
+        end
+      join
+      if (finish_time > release_time)
+        fail($sformatf("LENGTH read met a core reset %0d cycles in and was not answered inside it", step));
+      else if (!error && data != 32'd37)
+        fail($sformatf("LENGTH read met a core reset %0d cycles in: okay with %0d, exp 37 or an error", step, data));
+      core_reset_release();
+    end
+    drain();
 
     // reset values
     ahb_expect(REG_LENGTH, 32'(VBYTES));
@@ -1994,6 +2161,29 @@ module vxu_tb;
         ahb_expect(REG_SCRATCH, 32'h0);
       end
       fabric_traffic(80);
+    join
+
+    // scan_mode takes the fabric reset straight from frst_n, so it acts at once and releases at the next edge
+    fork
+      begin
+        next_fcycle();
+        scan_mode = 1;
+        ahb_write(REG_SCRATCH, 32'h0F0F_5A5A);
+        ahb_expect(REG_SCRATCH, 32'h0F0F_5A5A);
+        ahb_expect(REG_LENGTH, 32'd37);
+        fabric_reset_assert();
+        next_fcycle();
+        next_fcycle();
+        #(FCLK_PERIOD / 2.0);
+        frst_n = 1;
+        ahb_expect_at_once = 1;
+        ahb_expect(REG_SCRATCH, 32'h0);
+        ahb_expect(REG_ID, ID_VALUE);
+        ahb_expect(REG_LENGTH, 32'd37);
+        next_fcycle();
+        scan_mode = 0;
+      end
+      fabric_traffic(40);
     join
     check_state();
   endtask
@@ -2129,6 +2319,12 @@ module vxu_tb;
     ahb_expect(REG_LENGTH, 32'd18);
     ahb_expect(REG_FFR_LO, model.ffr[31:0]);
     ahb_expect(REG_FFR_HI, 32'(model.ffr >> 32));
+
+    // the second of two back-to-back core transfers waits for the first one's acknowledge to fall
+    core_pair(0, REG_LENGTH, 32'h0, 32'd18, REG_FFR_LO, model.ffr[31:0]);
+    core_pair(0, REG_FFR_HI, 32'h0, 32'(model.ffr >> 32), REG_LENGTH, 32'd18);
+    core_pair(1, REG_LANE_EN, 32'(model.lane_en), 32'h0, REG_LENGTH, 32'd18);
+    ahb_expect(REG_LANE_EN, 32'(model.lane_en));
     ahb_write(REG_LANE_EN, 32'hFFFF_A5A5);
     model.set_lanes(lanes_t'(32'hFFFF_A5A5));
     repeat (8)
@@ -2258,6 +2454,9 @@ module vxu_tb;
     core_mark = -1;
     fabric_mark = -1;
     cycles_in_run = 0;
+    issue_reports = 0;
+    last_accept_time = 0.0;
+    last_issue_report_time = 0.0;
     monitor_on = 0;
     lsu_delay_min = 0;
     lsu_delay_max = 3;

@@ -92,19 +92,42 @@ Open, each also listed in `signoff/pending` where sign-off judges it:
   arcs directly.
 - The register slice is not held in four byte columns: one region per byte
   stopped global placement (GPL-0301).
-- Coverage is not in CI yet. Measured once by `signoff run --only coverage`
-  on the top (2026-12-20): 99.6% of lines and 99.1% of branches.
+- Coverage is not in CI yet.
 - The skew script, the scan shift simulation and the register-file port table
   are not written yet. The four-state reset check runs with
   `make check-reset-x` and passes.
 
-Mutant survivors, each still waiting for a better test (CI run of
-2026-12-20): on the top, 45 of 50 caught. Two sit in the request synchronizer
-of the AHB-Lite handshake, which is never reset. One is the `scan_mode` bypass
-of the fabric reset synchronizer, since the bench holds scan inputs at 0. Two
-are in the MAC-write check of the issue logic, which by reasoning no legal
-order of returns reaches. On the tile, 46 of 50 caught. One inverts a constant
-bit of the compare register's idle value, which the top masks. One removes the
-reset of the tile's load-write valid bit. Two widen the splice second-pass
-select, which by reasoning changes the gather register only in cycles the top
-does not sample.
+Mutant survivors (`signoff run --only bench,mutants` at both levels,
+2026-12-20). On the top, 48 of 50 are caught, against 45 before the bench
+took the fabric reset through the `scan_mode` bypass and checked that a load
+waits at issue behind an ALU or MAC write to its destination. Two survive,
+each removing the core reset from one stage of the request synchronizer of the
+AHB-Lite handshake. Neither changes a value that the interface fixes: a
+core-register read that meets a core reset of one to three `clk` cycles may
+complete with the value from before the reset or the reset value, and the
+design itself returns either, depending on where the reset falls (a sweep of
+`LENGTH` reads against 1,500 reset placements, run once outside the bench).
+
+On the tile, 46 of 50 are caught, as before. The bench sees a tile only
+through the unit, and none of the four survivors changes an output of the
+unit. One sets bit 1 of the compare register while no compare is in W, and the
+top takes `cmp_bits` only in a compare's W cycle. One removes the reset of the
+tile's load-write valid bit, which loads `ldw_valid` at every edge, and the top
+clears `ldw_valid` one edge before the tile enters reset. Two let other
+ALU-slot operations take the splice second pass, which changes the gather
+register only after the network input register has sampled it.
+
+Coverage by `signoff run --only coverage` on the top (2026-12-20): 100% of
+lines (736) and of branches (318).
+
+Weaknesses found by probes and not covered by a test:
+
+- With `scan_mode` at 1, a fabric reset of one `fclk` edge leaves the
+  core-up synchronizer, which has no bypass, low for two more `fclk` edges, so
+  a core-register access in that window gets an ERROR response although the
+  core is running. No mode defines AHB-Lite accesses with `scan_mode` at 1, so
+  the case stays out of the bench; the probe that showed it failed with
+  `ahb read of 00000010: error response`.
+- Between the fall of `rst_n` and the next `clk` edge, `sts_data` keeps its
+  old value while `sts_valid` is already forced low. The interface forces only
+  the valid signals at once.
