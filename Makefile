@@ -49,11 +49,15 @@ $(1)_ENV = DESIGN=$(2) BUILD_DIR=build/$(2) FLOW_DIR=flow THREADS=$(THREADS) \
   KIT_LIB_DIR=$(KIT_LIB_DIR) SDC=$(4) YOSYS_MAX_THREADS=$(THREADS)
 $(1)_OPENROAD = env $$($(1)_ENV) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-place-global $(1)-place $(1)-clean
+.PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-place-global $(1)-place $(1)-cts $(1)-route $(1)-eco $(1)-final $(1)-clean
 $(1)-synth: build/$(2)/synth.v
 $(1)-floorplan: build/$(2)/floorplan.odb
 $(1)-place-global: build/$(2)/global.odb
 $(1)-place: build/$(2)/place.odb build/$(2)/place.png
+$(1)-cts: build/$(2)/cts.odb
+$(1)-route: build/$(2)/route.odb build/$(2)/reports/route_setup.rpt
+$(1)-eco: build/$(2)/eco.odb
+$(1)-final: build/$(2)/final.odb build/$(2)/final.gds
 $(1)-clean:
 	rm -rf build/$(2)
 
@@ -67,7 +71,7 @@ build/$(2)/synth.v: build/$(2)/stamps/synth.sha
 
 build/$(2)/stamps/floorplan.sha: FORCE build/$(2)/synth.v $(5)
 	@$(STAMP) $$@ build/$(2)/synth.v $(4) flow/floorplan.tcl flow/scan_swap.tcl flow/pin_procs.tcl \
-	  $(FLOW_COMMON) $$(sort $$(wildcard flow/$(2)/*.tcl)) $(5)
+	  $(FLOW_COMMON) $$(sort $$(filter-out %/backend.tcl %/clock.tcl %/scan.tcl,$$(wildcard flow/$(2)/*.tcl))) $(5)
 
 build/$(2)/floorplan.odb: build/$(2)/stamps/floorplan.sha
 	rm -f $$@
@@ -82,12 +86,48 @@ build/$(2)/global.odb: build/$(2)/stamps/global.sha
 	$$(call run_stage,build/$(2),global,$$($(1)_OPENROAD) flow/global_place.tcl)
 
 build/$(2)/stamps/place.sha: FORCE build/$(2)/global.odb $(5)
-	@$(STAMP) $$@ build/$(2)/global.odb $(4) flow/place.tcl flow/census.tcl flow/stage_report.tcl \
+	@$(STAMP) $$@ build/$(2)/global.odb $(4) flow/place.tcl flow/scan_stitch.tcl flow/$(2)/scan.tcl \
+	  flow/census.tcl flow/stage_report.tcl \
 	  $(FLOW_COMMON) flow/$(2)/settings.tcl $(5)
 
 build/$(2)/place.odb: build/$(2)/stamps/place.sha
 	rm -f $$@
 	$$(call run_stage,build/$(2),place,$$($(1)_OPENROAD) flow/place.tcl)
+
+build/$(2)/stamps/cts.sha: FORCE build/$(2)/place.odb $(5)
+	@$(STAMP) $$@ build/$(2)/place.odb $(4) flow/cts.tcl flow/hold_fix.tcl flow/stage_report.tcl \
+	  $(FLOW_COMMON) flow/$(2)/settings.tcl flow/$(2)/backend.tcl $$(wildcard flow/$(2)/clock.tcl) $(5)
+
+build/$(2)/cts.odb: build/$(2)/stamps/cts.sha
+	rm -f $$@
+	$$(call run_stage,build/$(2),cts,CORNERS="SS FF" $$($(1)_OPENROAD) flow/cts.tcl)
+
+build/$(2)/stamps/route.sha: FORCE build/$(2)/cts.odb $(5)
+	@$(STAMP) $$@ build/$(2)/cts.odb $(4) flow/route.tcl flow/hold_fix.tcl flow/stage_report.tcl \
+	  $(FLOW_COMMON) flow/$(2)/settings.tcl flow/$(2)/backend.tcl $(5)
+
+build/$(2)/route.odb: build/$(2)/stamps/route.sha
+	rm -f $$@
+	$$(call run_stage,build/$(2),route,CORNERS="SS FF" $$($(1)_OPENROAD) flow/route.tcl)
+
+build/$(2)/reports/route_setup.rpt: build/$(2)/route.odb flow/route_report.tcl
+	$$(call run_stage,build/$(2),route_report,CORNERS="SS FF" $$($(1)_OPENROAD) flow/route_report.tcl)
+
+build/$(2)/stamps/eco.sha: FORCE build/$(2)/route.odb $(5)
+	@$(STAMP) $$@ build/$(2)/route.odb $(4) flow/eco.tcl flow/hold_fix.tcl flow/stage_report.tcl \
+	  $(FLOW_COMMON) flow/$(2)/settings.tcl flow/$(2)/backend.tcl $(5)
+
+build/$(2)/eco.odb: build/$(2)/stamps/eco.sha
+	rm -f $$@
+	$$(call run_stage,build/$(2),eco,CORNERS="SS FF" $$($(1)_OPENROAD) flow/eco.tcl)
+
+build/$(2)/stamps/finish.sha: FORCE build/$(2)/eco.odb $(5)
+	@$(STAMP) $$@ build/$(2)/eco.odb $(4) flow/finish.tcl flow/gds.py \
+	  $(FLOW_COMMON) flow/$(2)/settings.tcl flow/$(2)/backend.tcl $(5)
+
+build/$(2)/final.odb build/$(2)/final.gds &: build/$(2)/stamps/finish.sha
+	rm -f build/$(2)/final.odb build/$(2)/final.gds
+	$$(call run_stage,build/$(2),finish,$$($(1)_OPENROAD) flow/finish.tcl)
 
 # the gui draws only on a display, so the picture is taken under xvfb
 build/$(2)/place.png: build/$(2)/place.odb flow/image.tcl
@@ -104,11 +144,13 @@ LANE_VIEWS := build/vxu_lane/views/vxu_lane.lef build/vxu_lane/views/vxu_lane_ss
 lane-views: $(LANE_VIEWS)
 lane: lane-place lane-views
 
-build/vxu_lane/stamps/views.sha: FORCE build/vxu_lane/place.odb
-	@$(STAMP) $@ build/vxu_lane/place.odb $(LANE_SDC) flow/views.tcl $(FLOW_COMMON)
+build/vxu_lane/stamps/views.sha: FORCE build/vxu_lane/final.odb build/vxu_lane/final.gds
+	@$(STAMP) $@ build/vxu_lane/final.odb build/vxu_lane/final.gds $(LANE_SDC) flow/views.tcl $(FLOW_COMMON)
 
 $(LANE_VIEWS) &: build/vxu_lane/stamps/views.sha
 	rm -f $(LANE_VIEWS)
+	mkdir -p build/vxu_lane/views
+	cp build/vxu_lane/final.gds build/vxu_lane/views/vxu_lane.gds
 	$(call run_stage,build/vxu_lane,views_ss,CORNER=SS $(lane_OPENROAD) flow/views.tcl)
 	$(call run_stage,build/vxu_lane,views_tt,CORNER=TT $(lane_OPENROAD) flow/views.tcl)
 	$(call run_stage,build/vxu_lane,views_ff,CORNER=FF $(lane_OPENROAD) flow/views.tcl)

@@ -22,12 +22,19 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # test mode
-# scan_en opens every clock gate and scan_mode bypasses both reset synchronizers. Placement and
-# setup repair hold them at 0 as in func: scan_en runs the length of the strip into 129 gate
-# enables in every tile, and its only timed use, in shift, has a 10 ns period. Hold in the shift
-# state is left to a later stage.
-if {$mode in {flow func}} {
+# scan_en opens every clock gate and scan_mode bypasses both reset synchronizers. Placement holds
+# both at 0 as in func, because scan_en runs the length of the strip into 129 gate enables in every
+# tile. From the clock tree on, the flow leaves scan_en free, so that hold repair sees the shift
+# paths too.
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+if {$mode eq "func" || ($mode eq "flow" && !$tree_built)} {
     set_case_analysis 0 [get_ports scan_en]
+}
+# a session that read these constraints before the tree keeps the earlier value
+if {$mode eq "flow" && $tree_built} {
+    unset_case_analysis [get_ports scan_en]
+}
+if {$mode in {flow func}} {
     set_case_analysis 0 [get_ports scan_mode]
 }
 if {$mode eq "shift"} {

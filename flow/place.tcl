@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/census.tcl
 
 read_db $build/global.odb
 read_sdc $::env(SDC)
+source $::env(FLOW_DIR)/scan_stitch.tcl
 source $kit_dir/setRC.tcl
 set_dont_use $dont_use_cells
 estimate_parasitics -placement

@@ -3,14 +3,21 @@ source $::env(FLOW_DIR)/session.tcl
 # write_timing_model counts an input's driving cell into every arc, so the SDC is read
 # without drivers here.
 set ::env(VXU_VIEWS) 1
-read_db $build/place.odb
+set ::clock_tree_built 1
+read_db $build/final.odb
 read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 source $kit_dir/setRC.tcl
-estimate_parasitics -placement
+
+# extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 
 file mkdir $build/views
 set view [string tolower ${design}_$corner]
 write_timing_model -library_name $view -cell_name $design $build/views/$view.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
+  write_spef $build/views/$design.spef
+  write_verilog $build/views/$design.v
 }

@@ -126,3 +126,8 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop but the synchronizer stages for a mux-D scan flop after synthesis and stitches the 17 chains, with a lockup latch after each tile, in the layout"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch after each tile's scan output, open while clk is low, so that the next segment of the chain takes the tile's bit half a cycle later and clock skew between the levels cannot race the shift"

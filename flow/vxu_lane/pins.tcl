@@ -45,8 +45,7 @@ spread_pins [list core_rst_n clk lane_en] north [expr {$middle - 1.0}] [expr {$m
 spread_pins [concat $load_names $mac_names] north [expr {[lindex $byte_centres 2] + 2}] \
   [expr {[lindex $byte_centres 3] - 2}]
 
-# west edge: scan
-spread_pins [concat scan_en [bus scan_in 3] [bus scan_out 3]] west \
-  [expr {$height / 2.0 - 2.0}] [expr {$height / 2.0 + 2.0}]
+# west edge: scan, at the south end, so that the top reaches the pins from the south band
+spread_pins [concat scan_en [bus scan_in 3] [bus scan_out 3]] west 1.0 5.0
 
 check_all_pins_placed

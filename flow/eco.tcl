@@ -1,0 +1,83 @@
+source $::env(FLOW_DIR)/session.tcl
+source $::env(FLOW_DIR)/stage_report.tcl
+source $::env(FLOW_DIR)/hold_fix.tcl
+
+read_db $build/route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $kit_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_layer
+set_dont_use $dont_use_cells
+
+# extracted parasitics at every loaded corner
+proc read_extracted {path} {
+  global corners
+  extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
+  write_spef $path
+  if {[llength $corners] > 1} {
+    foreach name $corners {
+      read_spef -corner $name $path
+    }
+  } else {
+    read_spef $path
+  }
+}
+define_process_corner -ext_model_index 0 X
+read_extracted $build/eco_routed.spef
+report_stage "routed"
+
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+if {$setup >= 0 && $hold >= 0} {
+  puts "eco: routed timing is met, the database passes unchanged"
+  write_stage_db $build/eco.odb
+  exit
+}
+
+# connections before the edits
+set block [ord::get_db_block]
+set before {}
+foreach net [$block getNets] {
+  dict set before [$net getName] [llength [$net getITerms]]
+}
+set placed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend placed $inst
+  }
+}
+
+# hold by buffers, setup by threshold swaps only, so no placed cell changes its footprint
+global_route -start_incremental
+if {$setup < 0} {
+  repair_timing -setup -sequence VTSwapSpeed -setup_margin 0
+}
+repair_hold_rounds $eco_hold_margin_ps 3
+detailed_placement
+foreach inst $placed {
+  $inst setPlacementStatus PLACED
+}
+
+# wires of every net whose pins changed are routed again
+set rerouted 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] == [llength [$net getITerms]]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts "eco: $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+write_stage_db $build/eco.odb
+
+read_extracted $build/eco.spef
+report_stage "eco"
+report_checks -path_delay min -group_path_count 200 -format end -slack_max 0 > $reports/eco_hold_endpoints.rpt
+report_checks -path_delay max -group_path_count 200 -format end -slack_max 0 > $reports/eco_setup_endpoints.rpt
