@@ -125,8 +125,8 @@ build/$(2)/stamps/finish.sha: FORCE build/$(2)/eco.odb $(5)
 	@$(STAMP) $$@ build/$(2)/eco.odb $(4) flow/finish.tcl flow/gds.py \
 	  $(FLOW_COMMON) flow/$(2)/settings.tcl flow/$(2)/backend.tcl $(5)
 
-build/$(2)/final.odb build/$(2)/final.gds &: build/$(2)/stamps/finish.sha
-	rm -f build/$(2)/final.odb build/$(2)/final.gds
+build/$(2)/final.odb build/$(2)/final.gds build/$(2)/final.def build/$(2)/final.v &: build/$(2)/stamps/finish.sha
+	rm -f build/$(2)/final.odb build/$(2)/final.gds build/$(2)/final.def build/$(2)/final.v
 	$$(call run_stage,build/$(2),finish,$$($(1)_OPENROAD) flow/finish.tcl)
 
 # the gui draws only on a display, so the picture is taken under xvfb
@@ -139,7 +139,7 @@ $(eval $(call level_rules,lane,vxu_lane,$(LANE_RTL),$(LANE_SDC),))
 
 # tile abstract for the top
 LANE_VIEWS := build/vxu_lane/views/vxu_lane.lef build/vxu_lane/views/vxu_lane_ss.lib \
-  build/vxu_lane/views/vxu_lane_tt.lib build/vxu_lane/views/vxu_lane_ff.lib
+  build/vxu_lane/views/vxu_lane_tt.lib build/vxu_lane/views/vxu_lane_ff.lib build/vxu_lane/views/vxu_lane.gds
 .PHONY: lane-views
 lane-views: $(LANE_VIEWS)
 lane: lane-place lane-views

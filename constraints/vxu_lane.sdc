@@ -36,9 +36,13 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
 # north edge, launched by top registers
+# A top register's clock-to-output and the top's port buffer give each of these inputs at least
+# 30 ps after the top's clock edge. The top checks these pins' hold against the tile's timing view,
+# and the flat timing script checks them across both levels.
+set top_register_min 30
 set north_in [get_ports {core_rst_n lane_en op_* mask_* ldw_*}]
 set_input_delay {*}$core -max [expr {1176 - 35 - 150}] $north_in
-set_input_delay {*}$core -min 0 $north_in
+set_input_delay {*}$core -min $top_register_min $north_in
 
 # north edge, captured by top registers
 set_output_delay {*}$core -max [expr {1176 - 35 - 200}] [get_ports cmp_bits*]
@@ -48,7 +52,7 @@ set_output_delay {*}$core -min 0 [get_ports cmp_bits*]
 # The gather bus is launched in the tile like the compare bits, so it keeps 200 ps in the tile for
 # the lane-enable gating of its 32 outputs and leaves 650 ps for the run to the centre column.
 set_input_delay {*}$core -max [expr {1176 - 35 - 150}] [get_ports scat_*]
-set_input_delay {*}$core -min 0 [get_ports scat_*]
+set_input_delay {*}$core -min $top_register_min [get_ports scat_*]
 set_output_delay {*}$core -max [expr {1176 - 35 - 200}] [get_ports gather_data*]
 set_output_delay {*}$core -min 0 [get_ports gather_data*]
 set_output_delay {*}$core -max [expr {1176 - 35 - 200}] [get_ports fault_bits*]

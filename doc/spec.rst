@@ -1041,8 +1041,17 @@ Tile port budgets
 The tile's constraints give each port the part of the cycle that the top does
 not use. A port delay is 1,141 ps, the period less the setup uncertainty, less
 the tile side of its path in the table of budgets across the tile boundary. It
-counts from the mean clock arrival at the tile's registers. Minimum delays are
-0 ps.
+counts from the mean clock arrival at the tile's registers.
+
+Minimum delays are 30 ps on the inputs that a top register launches (the
+operation broadcast, masks, lane enable, load-write controls, core reset and
+scatter), because the register's clock-to-output time and the top's port
+buffer come before the pin. All other minimum delays are 0 ps. With 0 ps on
+those inputs, the tile alone could not meet both edges: the OCV on about
+280 ps of tile clock tree and the hold uncertainty ask for more delay behind
+the pin than the 150 ps tile side leaves at the slow corner. The top's
+sign-off checks hold at these pins against the tile's timing view, and the
+flat timing script checks the same paths across both levels.
 
 .. list-table::
    :header-rows: 1

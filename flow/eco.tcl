@@ -35,12 +35,7 @@ if {$setup >= 0 && $hold >= 0} {
   exit
 }
 
-# connections before the edits
 set block [ord::get_db_block]
-set before {}
-foreach net [$block getNets] {
-  dict set before [$net getName] [llength [$net getITerms]]
-}
 set placed {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -50,30 +45,32 @@ foreach inst [$block getInsts] {
 }
 
 # hold by buffers, setup by threshold swaps only, so no placed cell changes its footprint
-global_route -start_incremental
 if {$setup < 0} {
   repair_timing -setup -sequence VTSwapSpeed -setup_margin 0
 }
 repair_hold_rounds $eco_hold_margin_ps 3
+# The routed parasitics stay loaded, so the buffers at data pins go in without a new estimate.
+buffer_hold_endpoints $eco_hold_margin_ps 2 $hold_buffer $hold_setup_reserve_ps 0 eco_hold_pin
 detailed_placement
 foreach inst $placed {
   $inst setPlacementStatus PLACED
 }
 
-# wires of every net whose pins changed are routed again
-set rerouted 0
+# routing again from the changed placement
+# A fresh session has no guides of the first routing, so the router would lay every net again over
+# its old wires. The signal wires are removed instead and the block is routed anew.
 foreach net [$block getNets] {
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] == [llength [$net getITerms]]} {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
   }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
+  odb::dbWire_destroy [$net getWire]
 }
-puts "eco: $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+dict for {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal M2-${max_layer} -clock ${clock_min_layer}-${max_layer}
+global_route -congestion_iterations $congestion_iterations \
+  -congestion_report_file $reports/eco_congestion.rpt -verbose
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
 write_stage_db $build/eco.odb
 

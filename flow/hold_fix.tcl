@@ -11,7 +11,7 @@ proc repair_hold_rounds {margin_ps rounds} {
   }
 }
 
-proc buffer_hold_endpoints {margin_ps rounds buffer setup_reserve_ps} {
+proc buffer_hold_endpoints {margin_ps rounds buffer setup_reserve_ps {estimate 1} {prefix hold_pin}} {
   for {set round 0} {$round < $rounds} {incr round} {
     set names {}
     foreach end [find_timing_paths -path_delay min -group_path_count 2000 -slack_max $margin_ps] {
@@ -27,14 +27,16 @@ proc buffer_hold_endpoints {margin_ps rounds buffer setup_reserve_ps} {
         continue
       }
       insert_buffer -buffer_cell $buffer -load_pins [list $pin] \
-        -buffer_name hold_pin_${round}_$count -net_name hold_pin_net_${round}_$count
+        -buffer_name ${prefix}_${round}_$count -net_name ${prefix}_net_${round}_$count
       incr count
     }
     puts "hold buffers at data pins, round $round: $count"
     if {$count == 0} {
       break
     }
-    detailed_placement
-    estimate_parasitics -placement
+    if {$estimate} {
+      detailed_placement
+      estimate_parasitics -placement
+    }
   }
 }

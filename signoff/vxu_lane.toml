@@ -21,8 +21,13 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
-name = ["core_rst_n", "lane_en", "op_*", "mask_*", "ldw_*", "scat_*", "scan_in*"]
+name = ["scan_in*"]
 input_ns = [0.0, 0.991]
+
+# launched by top registers, at least 30 ps after the top's edge
+[[timing.port]]
+name = ["core_rst_n", "lane_en", "op_*", "mask_*", "ldw_*", "scat_*"]
+input_ns = [0.03, 0.991]
 
 [[timing.port]]
 name = ["cmp_bits*", "fault_bits*", "gather_data*", "scan_out*"]
