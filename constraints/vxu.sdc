@@ -31,8 +31,11 @@ if {$mode eq "func" || ($mode eq "flow" && !$tree_built)} {
     set_case_analysis 0 [get_ports scan_en]
 }
 # a session that read these constraints before the tree keeps the earlier value
+# scan_en is static in both signed-off modes, so its own paths are left out of the flow. Timed,
+# they would run from clk into the fclk registers' scan enables and draw setup repair there.
 if {$mode eq "flow" && $tree_built} {
     unset_case_analysis [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
 }
 if {$mode in {flow func}} {
     set_case_analysis 0 [get_ports scan_mode]

@@ -51,6 +51,26 @@ if {$setup < 0} {
 repair_hold_rounds $eco_hold_margin_ps 3
 # The routed parasitics stay loaded, so the buffers at data pins go in without a new estimate.
 buffer_hold_endpoints $eco_hold_margin_ps 2 $hold_buffer $hold_setup_reserve_ps 0 eco_hold_pin
+
+# scan inputs
+# The flow times a scan input at the functional period, but it carries data only in shift, at
+# 10 ns, so its hold buffers need no setup slack here.
+for {set round 0} {$round < 2} {incr round} {
+  set names {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 2000 -slack_max $eco_hold_margin_ps] {
+    set name [get_full_name [get_property $end endpoint]]
+    if {[string match */SI $name]} {
+      lappend names $name
+    }
+  }
+  set count 0
+  foreach name [lsort -unique $names] {
+    insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $name] \
+      -buffer_name eco_scan_hold_${round}_$count -net_name eco_scan_hold_net_${round}_$count
+    incr count
+  }
+  puts "eco: hold buffers at scan inputs, round $round: $count"
+}
 detailed_placement
 foreach inst $placed {
   $inst setPlacementStatus PLACED

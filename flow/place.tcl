@@ -10,7 +10,7 @@ set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
 # electrical repair, then legal placement
-repair_design
+repair_design {*}[expr {[info exists max_wire_length] ? [list -max_wire_length $max_wire_length] : {}}]
 report_stage "repair design"
 detailed_placement
 estimate_parasitics -placement

@@ -22,11 +22,11 @@ foreach name {VDD VSS} {
   set straps {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[[$box getTechLayer] getName] ne "M9" || [$box isVia]} {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
         continue
       }
-      lappend straps [list [expr {($box xMin + $box xMax) / 2.0 / $dbu}] \
-        [expr {$box yMin / double($dbu)}] [expr {$box yMax / double($dbu)}]]
+      lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
     }
   }
   if {[llength $straps] == 0} {

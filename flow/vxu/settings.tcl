@@ -30,6 +30,8 @@ set pin_layer_horizontal M4
 
 # placement
 set place_density 0.55
+# long top-level wires, such as the scan inputs that run from the west edge to the far tiles
+set max_wire_length 150
 set place_routability 0
 set setup_margin_ps 0
 set congestion_iterations 15
