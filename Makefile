@@ -130,8 +130,8 @@ build/$(2)/final.odb build/$(2)/final.gds build/$(2)/final.def build/$(2)/final.
 	$$(call run_stage,build/$(2),finish,$$($(1)_OPENROAD) flow/finish.tcl)
 
 # the gui draws only on a display, so the picture is taken under xvfb
-build/$(2)/place.png: build/$(2)/place.odb flow/image.tcl
-	$$(call run_stage,build/$(2),image,env $$($(1)_ENV) STAGE=place timeout 600 \
+build/$(2)/place.png build/$(2)/final.png: build/$(2)/%.png: build/$(2)/%.odb flow/image.tcl
+	$$(call run_stage,build/$(2),image_$$*,env $$($(1)_ENV) STAGE=$$* timeout 600 \
 	  xvfb-run -a $(OPENROAD) -gui -no_init flow/image.tcl)
 endef
 

@@ -19,6 +19,9 @@ set_timing_derate -late -net_delay 1.05
 # scan_en also opens every clock gate. The flow leaves it free, so that shift paths get hold repair.
 if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
+    # With scan_en at 0 every scan flop takes D, but the timer still checks the scan input, whose
+    # Liberty condition is the scan enable. Scan inputs are timed in shift instead.
+    set_false_path -to [get_pins -hierarchical */SI]
 }
 if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]

@@ -611,6 +611,22 @@ gates of the register slice are clocked behind the lane gate. The lane-enable
 flop is balanced with the port registers, because the sign-off's clocks check
 holds every register on a port path close to their mean arrival.
 
+The tile's tree is built by the tree builder from BUFx4, BUFx8 and BUFx12f
+cells of the LVT flavor, with clock wires estimated on M5, whose resistance is
+about a third of the platform's default estimate. Its mean insertion is
+249 ps at SS and its skew 24 ps (tile sign-off run of 2026-12-20). The timing
+views of the finished tile give the top its insertion as the clock-tree path
+of the clock pin.
+
+At the top, ``flow/vxu/clock.tcl`` places the trunk as five repeaters about
+85 um apart from the ``clk`` pin to the centre of the north band, and from
+there a binary tree in the north band to one buffer for each pair of tile clock
+pins. Two register trees of the same shape, one in each band, start at the
+centre and feed the top's registers and the 53 clock gates, whose own branches
+the tree builder completes. Delay buffers bring each group's mean arrival,
+summed over SS and FF, within 18 ps of its target, which for a tile pin is the
+top's register mean less the tile's insertion from its view.
+
 ``fclk`` has a small tree of its own at the west end of the north band. No
 path between the two clocks is timed except under the crossing rule below.
 
@@ -740,21 +756,39 @@ Chain 16 runs on ``fclk`` through the fabric-domain flops. A lockup latch,
 transparent while ``clk`` is low, follows every tile scan output, so that a
 shift from one tile into the next does not depend on the skew between them.
 
+The flow stitches the chains after global placement (``flow/scan_stitch.tcl``).
+It shares each clock's flops equally among that clock's chains, cut by
+position along the strip, and orders each chain in a serpentine from its scan
+input to its scan output. At the top a chain enters its four tiles first, and
+each lockup latch is placed below its tile's scan output. A chain ends on a
+flop, never on a synchronizer stage.
+
 .. list-table::
    :header-rows: 1
 
    * - Chain
-     - Flops (estimate)
-   * - Tile chain
-     - 1,700 / 4 = about 425
+     - Flops
+   * - Tile chains 0 to 3
+     - 451 each
    * - Top chains 0 to 15
-     - 4 × 425 + 3,250 / 16 = about 1,900
+     - 4 × 451 from the tiles and 284 or 285 of the top's, 2,088 or 2,089
+       in all, with 4 lockup latches
    * - Top chain 16
-     - about 150
+     - 96
 
-The fabric domain holds about 150 of the top's 3,400 flops, and the other
-3,250 are shared among chains 0 to 15. One load of the longest chain takes
-about 1,900 shift cycles, or 19 us at 10 ns.
+One load of the longest chain takes 2,089 shift cycles, or 20.9 us at 10 ns.
+``make check-scan-lane`` and ``make check-scan-top`` shift a random pattern
+through every chain of the finished netlist in Icarus and compare it at every
+scan output after the chain's length, with the inversion of each flop's
+``QN`` output.
+
+With ``scan_en`` at 0 in ``func`` every scan flop takes ``D``, but the timer
+still checks its ``SI`` input, because it does not apply the scan enable that
+the Liberty gives as the condition of that check. The ``func`` constraints
+therefore leave out the paths to every ``SI`` pin, to the lockup latches and to
+the tiles' scan inputs. The ``shift`` mode times all of them. Equivalence
+between the netlist and the RTL is checked with ``scan_en`` at 0, which shows
+that no ``SI`` input reaches a function in ``func``.
 
 In ``shift`` mode ``scan_en`` is also the test enable of every clock gate, so
 the lane gates and all byte gates are open. ``scan_mode`` bypasses the reset
@@ -784,8 +818,10 @@ top's M7 straps, which run over the whole unit, join them.
 
 The unit is fed from the chip's bumps over M9, with one ``VDD`` and one
 ``VSS`` site every 50 um along each of three rows across the length of the
-strip, about 17 sites of each net in a row. These sites are the power sources
-of the top's analysis.
+strip, 20 sites of each net in a row. Each site sits over an M9 strap of its
+net, and the top's analysis feeds the strap at three points under the 16 um
+pad. ``scripts/bump_sources.tcl`` writes these points from the top's
+floorplan into the top's sign-off configuration.
 
 The static drop on each rail is limited to 3% in all. A tile is analysed
 with ideal supplies at its M6 pins, and the top with each tile drawing its

@@ -9,7 +9,7 @@ TOP_PLACED_ODB ?= build/vxu/place.odb
 TOP_SYNTH ?= build/vxu/synth.v
 LANE_PLACE_TARGET ?= lane-place-global
 TOP_SYNTH_TARGET ?= top-synth
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 CI_LANE_ODB ?= build/vxu_lane/global.odb
 LANE_CHAINS ?=
 TOP_CHAINS ?=
@@ -85,7 +85,7 @@ ci-function-top:
 	  -j $(SIGNOFF_JOBS)
 
 ci-layout:
-	$(MAKE) check-selftest
+	$(MAKE) check-selftest gds-selftest check-scan-selftest check-sta-selftest
 	$(MAKE) $(TOP_SYNTH_TARGET)
 	$(SIGNOFF) run signoff/vxu.toml --early $(TOP_SYNTH) --out build/signoff-ci-top-early -j $(SIGNOFF_JOBS)
 	$(MAKE) $(LANE_PLACE_TARGET)

@@ -53,3 +53,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a mux-D scan flop after synthesis and stitches the four chains in the layout"
+
+# multiply-accumulate elements are 16 or 32 bits wide, and an element takes the predicate bit of
+# its lowest byte, so the MAC mask bits of bytes 1 and 3 are never read
+[[allow]]
+what = "unread_input"
+names = ["mask_mac[1]", "mask_mac[3]"]
+reason = "MAC-slot elements are 16 or 32 bits wide and take the predicate bit of their lowest byte, so bytes 1 and 3 of the MAC mask are never read; the port keeps the width of the other byte masks"
