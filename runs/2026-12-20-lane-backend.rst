@@ -105,5 +105,54 @@ without that limit, since they carry data only in shift, at 10 ns.
      - 29,754
      - 3,373.0
 
-Not run in these records: the clock tree's slew at the typical corner, and
-the IR drop, which the sign-off run of the finished tile measures.
+ECO and sign-off of run 9
+-------------------------
+
+The ECO stage put two BUFx2 cells before each of the four scan inputs and one
+hold buffer elsewhere, locked every other cell, and routed the tile again
+(5,291 markers to none in eight iterations, 23.6 minutes with 8 threads).
+With extracted parasitics hold rose from -17.1 to +16.4 ps, and setup fell
+from +6.1 to -9.8 ps on input registers whose wires the new routing changed.
+The flow times scan inputs at the functional period, where the second buffer
+put them 51 ps short; they carry data only in shift.
+
+The whole ``signoff run signoff/vxu_lane.toml`` on the finished tile then
+failed setup at SS in func on the same four scan inputs (-44.1 ps), because
+the timer does not apply the scan enable that conditions the ``SI`` checks in
+the Liberty, and on ``alu_code_r[0]`` (-2.9 ps). The ``func`` constraints now
+leave out the paths to the scan inputs, which ``shift`` times, and the second
+run ended SIGNOFF OPEN with 25 checks passed::
+
+  fail setup/func/SS: -0.002852 ns (at least 0), op_alu_code[0] to alu_code_r[0]$_DFF_P_/D;
+       1 of 1933 endpoints miss, by 0.002852 ns in all
+  SIGNOFF OPEN vxu_lane (not signed off): 25 passed; open: slack
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (tile sign-off run, recorded in runs/signoff.csv)
+     - Value
+   * - Setup at SS, TT, FF (func)
+     - -2.9, +39.6, +62.5 ps
+   * - Hold at SS, TT, FF
+     - +21.0, +20.6, +16.4 ps
+   * - Clock latency at SS, skew, port-register spread
+     - 249 ps, 23.8 ps, 8.3 ps
+   * - Clock-pin slew at TT
+     - 35.7 ps
+   * - Static IR drop
+     - 0.21% (1.5 mV)
+   * - Power on the bench workload
+     - 8.6 mW, 1.1 mW of it in the clock tree
+   * - Placed cells, cell area, utilization
+     - 28,598, 3,339.7 um2, 56.9%
+   * - DRC, LVS
+     - 0 violations (11,309 markers in rules that stock blocks break), clean
+
+The project's own checks on the finished tile pass: the scan flush
+(4 chains of 451 flops, 579 shift cycles), the SLVT share (1.6%), the
+floorplan and chain check (56.3% of the core in cells) and the four-state
+reset check.
+
+The ECO stage does not yet follow its new routing with threshold swaps,
+which would recover the 2.9 ps without touching a wire.

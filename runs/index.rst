@@ -1,11 +1,12 @@
 Runs
 ====
 
-One row per run that decided something. Timing is at SS with 5% derates and
-the specification's uncertainty, with ideal clocks, since no clock tree has
-been built yet. "GR" figures use global-route parasitics. Top figures time the
-tiles by the Liberty view of the placed tile, so they are estimates. Hold,
-DRC and IR drop are not measured before routing.
+One row per run that decided something. Setup is at SS with 5% derates and
+the specification's uncertainty, hold at SS and FF. Runs before the clock
+tree have ideal clocks. "GR" figures use global-route parasitics, and routed
+figures parasitics extracted by OpenRCX, or by the sign-off run where the row
+says so. Top figures time the tiles by their Liberty view. "n/m" marks a
+figure that the stage does not measure.
 
 .. list-table::
    :header-rows: 1
@@ -16,6 +17,8 @@ DRC and IR drop are not measured before routing.
      - WNS (ps)
      - TNS (ps)
      - WNS GR (ps)
+     - Hold (ps)
+     - DRC
      - Overflow
      - Cell area (um2)
      - Record
@@ -25,6 +28,8 @@ DRC and IR drop are not measured before routing.
      - -86.8
      - -2,636
      - -80.3
+     - n/m
+     - n/m
      - 0
      - 3,197
      - runs/2026-12-19-lane-trial.rst
@@ -34,6 +39,8 @@ DRC and IR drop are not measured before routing.
      - -25.9
      - -713
      - -56.6
+     - n/m
+     - n/m
      - 0
      - 3,214
      - runs/2026-12-19-lane-trial.rst
@@ -43,6 +50,8 @@ DRC and IR drop are not measured before routing.
      - -19.9
      - -526
      - -28.8
+     - n/m
+     - n/m
      - 0
      - 3,218
      - runs/2026-12-19-lane-trial.rst
@@ -52,6 +61,8 @@ DRC and IR drop are not measured before routing.
      - -25.5
      - -652
      - -35.3
+     - n/m
+     - n/m
      - 0
      - 3,189
      - runs/2026-12-19-lane-trial.rst
@@ -61,6 +72,8 @@ DRC and IR drop are not measured before routing.
      - -25.6
      - -645
      - -34.0
+     - n/m
+     - n/m
      - 0
      - 3,149
      - runs/2026-12-19-lane-trial.rst
@@ -70,6 +83,8 @@ DRC and IR drop are not measured before routing.
      - +22.8
      - 0
      - -14.1
+     - n/m
+     - n/m
      - 0
      - 3,150
      - runs/2026-12-19-lane-trial.rst
@@ -79,6 +94,8 @@ DRC and IR drop are not measured before routing.
      - n/a
      - n/a
      - n/a
+     - n/m
+     - n/m
      - 49
      - n/a
      - runs/2026-12-19-top-trial.rst
@@ -88,6 +105,8 @@ DRC and IR drop are not measured before routing.
      - -482.7
      - -60,749
      - -551.9
+     - n/m
+     - n/m
      - 569
      - 3,870
      - runs/2026-12-19-top-trial.rst
@@ -97,6 +116,8 @@ DRC and IR drop are not measured before routing.
      - +33.4
      - 0
      - -213.6
+     - n/m
+     - n/m
      - 108
      - 3,870
      - runs/2026-12-19-top-trial.rst
@@ -106,6 +127,8 @@ DRC and IR drop are not measured before routing.
      - n/a
      - n/a
      - -240.2
+     - n/m
+     - n/m
      - 1,137
      - n/a
      - runs/2026-12-19-top-trial.rst
@@ -115,6 +138,8 @@ DRC and IR drop are not measured before routing.
      - +4.3
      - 0
      - -113.6
+     - n/m
+     - n/m
      - 776
      - n/a
      - runs/2026-12-20-top-congestion.rst
@@ -124,6 +149,8 @@ DRC and IR drop are not measured before routing.
      - +61.3
      - 0
      - -80.2
+     - n/m
+     - n/m
      - 63
      - n/a
      - runs/2026-12-20-top-congestion.rst
@@ -133,6 +160,8 @@ DRC and IR drop are not measured before routing.
      - +17.3
      - 0
      - -28.9
+     - n/m
+     - n/m
      - 0
      - n/a
      - runs/2026-12-20-top-congestion.rst
@@ -142,6 +171,8 @@ DRC and IR drop are not measured before routing.
      - +75.1
      - 0
      - -22.3
+     - n/m
+     - n/m
      - 78
      - n/a
      - runs/2026-12-20-top-congestion.rst
@@ -151,6 +182,52 @@ DRC and IR drop are not measured before routing.
      - +91.5
      - 0
      - -5.4
+     - n/m
+     - n/m
      - 0
      - n/a
      - runs/2026-12-20-top-congestion.rst
+   * - 2026-12-20 lane 7
+     - vxu_lane
+     - clock tree
+     - +3.2
+     - 0
+     - -0.8
+     - -39.7
+     - n/m
+     - 0
+     - 3,295.8 (placement estimate)
+     - runs/2026-12-20-lane-backend.rst
+   * - 2026-12-20 lane 8
+     - vxu_lane
+     - detailed route, no chains
+     - +8.0 (extracted)
+     - 0
+     - -1.5
+     - -15.4
+     - 0
+     - 0
+     - 3,307.4
+     - runs/2026-12-20-lane-backend.rst
+   * - 2026-12-20 lane 9
+     - vxu_lane
+     - detailed route
+     - +6.1 (extracted)
+     - 0
+     - +2.9
+     - -15.4
+     - 0
+     - 0
+     - 3,373.0
+     - runs/2026-12-20-lane-backend.rst
+   * - 2026-12-20 lane 9 ECO
+     - vxu_lane
+     - sign-off (OPEN)
+     - -2.9 (sign-off, func SS)
+     - -2.9
+     - n/a
+     - +16.4
+     - 0
+     - 0
+     - 3,339.7
+     - runs/2026-12-20-lane-backend.rst, runs/signoff.csv
