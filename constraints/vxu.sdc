@@ -45,6 +45,17 @@ if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_mode]
 }
 
+# scan paths in func
+# With scan_en at 0 every scan flop takes D, but the timer still checks its scan input, whose
+# Liberty condition is the scan enable, and the tiles' views keep their scan inputs. The scan
+# inputs, the tiles' scan pins and the lockup latches are timed in shift instead. Before the
+# chains are stitched none of them exists.
+set scan_ends [concat [get_pins -quiet -hierarchical */SI] [get_pins -quiet -hierarchical scan_lockup_*/D] \
+    [get_pins -quiet */scan_in*]]
+if {$mode eq "func" && [llength $scan_ends] > 0} {
+    set_false_path -to $scan_ends
+}
+
 # port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -73,8 +84,8 @@ set_output_delay {*}$core -max 470 [get_ports st_*]
 set_output_delay {*}$core -min 0 [get_ports st_*]
 
 # clk: scan, west edge
-# Scan pins keep no outside delay, because the chains run the length of the strip. The last chain is
-# on fclk.
+# In shift the tester takes 2 ns of the 10 ns cycle at each scan pin. In the flow the pins keep no
+# outside delay, because the chains run the length of the strip. The last chain is on fclk.
 set fabric_chain [expr {[llength [get_ports scan_in*]] - 1}]
 set core_scan_in {}
 set core_scan_out {}
@@ -82,9 +93,12 @@ for {set chain 0} {$chain < $fabric_chain} {incr chain} {
     lappend core_scan_in {*}[get_ports "scan_in\[$chain\]"]
     lappend core_scan_out {*}[get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core 0 [get_ports {scan_en scan_mode}]
-set_input_delay {*}$core 0 $core_scan_in
-set_output_delay {*}$core 0 $core_scan_out
+set scan_pin_delay [expr {$mode eq "shift" ? 2000 : 0}]
+foreach {command pins} [list set_input_delay [get_ports {scan_en scan_mode}] set_input_delay $core_scan_in \
+    set_output_delay $core_scan_out] {
+    $command {*}$core -max $scan_pin_delay $pins
+    $command {*}$core -min 0 $pins
+}
 
 # fclk: ahb-lite, west edge
 set ahb_in [get_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hwdata* hready}]
@@ -95,8 +109,16 @@ set_output_delay {*}$fabric -max 1000 $ahb_out
 set_output_delay {*}$fabric -min 0 $ahb_out
 
 # fclk: scan, west edge
-set_input_delay {*}$fabric 0 [get_ports "scan_in\[$fabric_chain\]"]
-set_output_delay {*}$fabric 0 [get_ports "scan_out\[$fabric_chain\]"]
+set_input_delay {*}$fabric -max $scan_pin_delay [get_ports "scan_in\[$fabric_chain\]"]
+set_input_delay {*}$fabric -min 0 [get_ports "scan_in\[$fabric_chain\]"]
+set_output_delay {*}$fabric -max $scan_pin_delay [get_ports "scan_out\[$fabric_chain\]"]
+set_output_delay {*}$fabric -min 0 [get_ports "scan_out\[$fabric_chain\]"]
+
+# scan outputs in func
+# A scan output carries the last flop of its chain, whose value means nothing while scan_en is 0.
+if {$mode eq "func"} {
+    set_false_path -to [get_ports scan_out*]
+}
 
 # reset pins
 # Both resets are asserted asynchronously into the clears of their synchronizers, and in test also

@@ -1068,8 +1068,14 @@ four int8 MACs per lane and cycle, and the lane count to 12 or 16. The
 project's own scripts also run a scan shift simulation through every chain, a
 short four-state simulation in which no control output is unknown after
 reset, flat timing across both levels with the table of cross-level paths and
-the flat skew, and the SLVT share of the whole unit. No run has been made yet,
-so every figure in this specification is an estimate.
+the flat skew, and the SLVT share of the whole unit. Figures in this
+specification that no run names are estimates from before the layout.
+
+The RTL is frozen at commit 9298a6a. The back-end runs of the first full pass
+called for no RTL change, and the top's testbench then covered 100% of the
+RTL's lines (736) and branches (318) (``signoff run --only coverage`` on the
+top, 2026-12-20). Coverage runs in CI from the freeze on. A later RTL change
+cites a report, a row of the design review or a failing test.
 
 Tile port budgets
 -----------------

@@ -40,3 +40,28 @@ proc buffer_hold_endpoints {margin_ps rounds buffer setup_reserve_ps {estimate 1
     }
   }
 }
+
+# scan inputs
+# The flow times a scan input at the functional period, but it carries data only in shift, at
+# 10 ns, so its hold buffers need no setup slack.
+proc buffer_scan_inputs {margin_ps rounds buffer prefix} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    set names {}
+    foreach end [find_timing_paths -path_delay min -group_path_count 5000 -slack_max $margin_ps] {
+      set name [get_full_name [get_property $end endpoint]]
+      if {[string match */SI $name]} {
+        lappend names $name
+      }
+    }
+    set count 0
+    foreach name [lsort -unique $names] {
+      insert_buffer -buffer_cell $buffer -load_pins [get_pins $name] \
+        -buffer_name ${prefix}_${round}_$count -net_name ${prefix}_net_${round}_$count
+      incr count
+    }
+    puts "hold buffers at scan inputs, round $round: $count"
+    if {$count == 0} {
+      break
+    }
+  }
+}

@@ -9,6 +9,15 @@ source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_layer
 set_dont_use $dont_use_cells
 
+# clock nets without the tree's wider spacing where the level asks for it
+if {[info exists clock_ndr] && !$clock_ndr} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+}
+
 # global routing
 # Overflow stops the stage here, because detailed routing starts only from a clean global route.
 dict for {layer adjustment} $route_adjustments {
@@ -25,7 +34,14 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin_ps -repair_tns 100 -max_utilization 85
 source $::env(FLOW_DIR)/hold_fix.tcl
-repair_hold_rounds $hold_margin_ps 4
+# At the top each hold repair with global-route parasitics took over 20 minutes, and a buffer at a
+# data pin whose setup slack had to be read first took minutes each, so the top buffers only its
+# scan inputs here. Their misses at global route were most of the top's.
+if {[info exists route_hold_by_pins] && $route_hold_by_pins} {
+  buffer_scan_inputs $hold_margin_ps 3 $hold_buffer route_scan_hold
+} else {
+  repair_hold_rounds $hold_margin_ps 4
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing
