@@ -48,12 +48,11 @@ if {$mode eq "shift"} {
 # scan paths in func
 # With scan_en at 0 every scan flop takes D, but the timer still checks its scan input, whose
 # Liberty condition is the scan enable, and the tiles' views keep their scan inputs. The scan
-# inputs, the tiles' scan pins and the lockup latches are timed in shift instead. Before the
-# chains are stitched none of them exists.
-set scan_ends [concat [get_pins -quiet -hierarchical */SI] [get_pins -quiet -hierarchical scan_lockup_*/D] \
-    [get_pins -quiet */scan_in*]]
-if {$mode eq "func" && [llength $scan_ends] > 0} {
-    set_false_path -to $scan_ends
+# inputs, the tiles' scan pins and the lockup latches are timed in shift instead. The lockup
+# latches exist only once the chains are stitched, and before that no scan input carries a path.
+set scan_lockups [get_pins -quiet -hierarchical scan_lockup_*/D]
+if {$mode eq "func" && [llength $scan_lockups] > 0} {
+    set_false_path -to [concat [get_pins -hierarchical */SI] $scan_lockups [get_pins */scan_in*]]
 }
 
 # port drivers and loads
@@ -116,7 +115,8 @@ set_output_delay {*}$fabric -min 0 [get_ports "scan_out\[$fabric_chain\]"]
 
 # scan outputs in func
 # A scan output carries the last flop of its chain, whose value means nothing while scan_en is 0.
-if {$mode eq "func"} {
+# Before the chains are stitched the outputs are tied low.
+if {$mode eq "func" && [llength $scan_lockups] > 0} {
     set_false_path -to [get_ports scan_out*]
 }
 

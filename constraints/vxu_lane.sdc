@@ -19,9 +19,21 @@ set_timing_derate -late -net_delay 1.05
 # scan_en also opens every clock gate. The flow leaves it free, so that shift paths get hold repair.
 if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
-    # With scan_en at 0 every scan flop takes D, but the timer still checks the scan input, whose
-    # Liberty condition is the scan enable. Scan inputs are timed in shift instead.
-    set_false_path -to [get_pins -hierarchical */SI]
+}
+
+# scan paths in func
+# With scan_en at 0 every scan flop takes D, but the timer still checks the scan input, whose
+# Liberty condition is the scan enable. Scan inputs are timed in shift instead. Until the chains
+# are stitched every scan input is tied low and carries no path.
+set scan_inputs [get_pins -quiet -hierarchical */SI]
+set stitched 0
+if {[llength $scan_inputs] > 0} {
+    set scan_driver [get_pins -quiet -of_objects [get_nets -of_objects [lindex $scan_inputs 0]] \
+        -filter "direction==output"]
+    set stitched [expr {![string match TIELO* [get_property [get_cells -of_objects $scan_driver] ref_name]]}]
+}
+if {$mode eq "func" && $stitched} {
+    set_false_path -to $scan_inputs
 }
 if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]

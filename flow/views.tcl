@@ -16,8 +16,10 @@ extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 file mkdir $build/views
 set view [string tolower ${design}_$corner]
 write_timing_model -library_name $view -cell_name $design $build/views/$view.lib
+# The abstract keeps the tile's own shapes as obstructions: with every layer bloated into one
+# obstruction the pins at the tile's edge lay inside it, and the top's router found no access.
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
+  write_abstract_lef $build/views/$design.lef
   write_spef $build/views/$design.spef
   write_verilog $build/views/$design.v
 }

@@ -1,0 +1,73 @@
+Top back end, 2026-12-20
+========================
+
+First runs of ``vxu`` past placement, on the finished tile's views (lane run 9
+after its ECO): ``make top-route`` with 8 threads through the clock tree, then
+the routing, ECO and finish scripts with the Makefile's commands. Setup is at
+SS, hold at SS and FF, with 5% derates and propagated clocks.
+
+Placement
+---------
+
+The first placement with the stitched chains missed setup by 264 ps on the
+scan inputs: ``scan_in[12]`` ran 700 um from the west edge to tile 12 as one
+unbuffered wire (3,844 ps of slew at the tile pin), since no limit of the
+tile's view binds there. Placement now caps wire length at 150 um, and met
+setup by +15.7 ps (-98.6 ps with global-route parasitics).
+
+Clock tree
+----------
+
+``flow/vxu/clock.tcl`` built the trunk and the balanced tree, and the tree
+builder completed the leaves. After the constraints were read again with the
+tree built, setup was -35.2 ps and hold -114.8 ps. Hold repair inserted 8,290
+buffers, most of them on inputs from the unit's pins (``ld_data`` alone has
+512), whose delays count from the mean arrival of about 873 ps at SS with no
+common-path credit, so the 5% derates of both clock paths fall on them. The
+stage ended at setup +2.6 ps and hold +7.3 ps with placement parasitics, and
+41,922 cells. From the same database, ``scripts/top_clock_report.tcl`` gave
+these arrivals, with each tile's registers at its pin plus the insertion of
+its view (placement parasitics, an estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Tile pins
+     - Lead of the pins on the top's mean (view insertion)
+     - Top registers, mean and spread
+     - Flat skew
+   * - SS
+     - 662 to 667 ps
+     - 206 to 211 ps (about 183 ps)
+     - 873 ps, 63 ps
+     - 70.6 ps
+   * - FF
+     - 468 to 473 ps
+     - 86 to 90 ps (99 to 121 ps)
+     - 559 ps, 56 ps
+     - 57.8 ps
+
+Global routing
+--------------
+
+With the tile's layer adjustments (0.5 on M2, 0.4 on M3) global routing still
+overflowed after 30 extra iterations and began to drop the clock nets'
+non-default rule. A five-iteration trial on the clock-tree database placed
+the overflow round the centre column and in the north band beside it
+(x = 400 to 600 um), most of it vertical on M3::
+
+  M2   1461210   480485   32.88%   7 / 0 / 109
+  M3   1799702   266516   14.81%   0 / 5 / 771
+  M4   1404287   412834   29.40%   3 / 0 /  55
+
+With clock nets allowed on M2 and M3 and without the double spacing the same
+trial left 282 overflows, and the stage itself left 64 at an adjustment of
+0.2 on M2 to M4, all in the north band at x = 450 to 500 um. At 0.1 on every
+layer it routed without overflow, at -130.2 ps of setup and -60.0 ps of hold.
+
+Hold repair with global-route parasitics then took over 20 minutes for each
+call of ``repair_timing -hold``, and a buffer at a data pin whose setup slack
+was read first took minutes each, so the top buffers only its scan inputs at
+this stage: 933, 354 and 170 buffers in three rounds. The stage then read
+-84.0 ps of setup and -25.7 ps of hold at global route.
