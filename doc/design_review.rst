@@ -134,7 +134,8 @@ test or run that covers it.
      - Every cross-level path is budgeted from about 1,010 ps and ends at a
        flop. The split is 700 ps on the top side and 150 ps on the tile side,
        or 650 ps and 200 ps for the compare bits and fault flags.
-     - Flat timing script at SS and FF
+     - Flat timing script at SS and FF (``make check-flat-timing``), not yet
+       run on the finished top
    * - 13
      - Plan review
      - The lane-enable port ends at the tile's root clock gate, which is
@@ -143,7 +144,8 @@ test or run that covers it.
      - medium
      - The lane enable is captured in a flop first. Every tile input goes
        straight to a flop and every tile output comes from one.
-     - ``vxu_lane`` sign-off, clocks check
+     - ``vxu_lane`` sign-off, clocks check: port registers within 8.3 ps of
+       their mean at every corner (tile sign-off run of 2026-12-20)
    * - 14
      - Plan review
      - A tile of 26,000 cells gives 407,000 cells at 15 lanes, the count

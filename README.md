@@ -9,54 +9,71 @@ bypass network, and a top level (`vxu`) with issue control, 16 predicate
 registers, load control, the compact and splice network and an AHB-Lite slave
 on its own clock. There are no SRAM macros.
 
-![Placed lane tile](runs/vxu_lane_place.png)
+![Routed lane tile](runs/vxu_lane_final.png)
 
-The placed lane tile, 58.8 x 105.8 um: the register slice in green, the ALU,
-MAC and pipeline around it (lane run 6 of 2026-12-20 in `runs/index.rst`).
+The routed lane tile, 58.8 x 105.8 um: the register slice in green, the ALU,
+MAC and pipeline around it (tile sign-off run of 2026-12-20).
 
-**The design is not signed off.** It is placed at both levels with ideal
-clocks. Scan stitching, clock trees, routing, GDS and the full sign-off run
-are open, as listed below.
+**The design is not signed off.** The tile is routed and its whole
+`signoff run` ends SIGNOFF OPEN, with one input register 2.9 ps short of
+setup at SS. The top is placed with its clock structure and globally routed
+without overflow; its detailed routing and sign-off are open, as listed in
+the status below.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Lanes | 16, or 12 if synthesis comes in over | 16: 26,524 cells a tile and 23,606 at the top give about 448,000; 12 lanes would give about 342,000, further from 400,000 | `make lane-synth top-synth`, runs/2026-12-19-top-trial.rst |
-| Sustained ALU operations a cycle | 1.0 | 1.000 | bench `+test=workload`, signoff `--only bench` |
-| int8 MACs a cycle | 64 (4 a lane) | 64.000 | bench `+test=workload` |
-| Core clock | 1,176 ps at SS, 5% OCV, 35 ps uncertainty | tile WNS +22.8 ps placed, -14.1 ps with global-route parasitics; top +91.5 ps placed, -5.4 ps with global-route parasitics (tiles by their Liberty view, an estimate); ideal clocks | lane run 6 and top run 10, `runs/index.rst` |
-| Cross-level budgets | 700 ps top side for top-launched paths, 650 ps for tile-launched ones | all 9 rows within; worst top side 658 ps (operation broadcast) and 565 ps (compare bits), an estimate from the placed top with the tile's view | `scripts/cross_level.tcl` on top run 10 |
-| Tile cells | about 24,000 | 26,524 after synthesis | `make lane-synth` |
-| Top cells, tiles excluded | about 17,000 | 23,606 after synthesis | `make top-synth` |
-| Tile starting utilization | 52% | 52.6% after placement | `make check-floorplan-lane` on lane run 6 |
-| SLVT share | at most 25% | tile 0.6%, top 0.0%, whole 0.6% | `make check-slvt` on lane run 6 and top run 10 |
+| Lanes | 16, or 12 if synthesis comes in over | 16: 26,401 cells a tile and 23,606 at the top after synthesis | `signoff run` on the tile, `make top-synth` |
+| Sustained ALU operations a cycle | 1.0 | 1.000 | `signoff run`, bench `+test=workload` |
+| int8 MACs a cycle | 64 (4 a lane) | 64.000 | `signoff run`, bench `+test=workload` |
+| Core clock, tile | 1,176 ps at SS, 5% OCV, 35 ps uncertainty | setup -2.9 ps at SS (one input register), +62.5 ps at FF; hold +16.4 ps | tile sign-off run, runs/2026-12-20-lane-backend.rst |
+| Core clock, top | as above, and 2,500 ps on `fclk` | +2.6 ps after the clock tree with placement parasitics, -84.0 ps at global route; not routed yet | runs/2026-12-20-top-backend.rst |
+| Hold at SS and FF | 8 ps uncertainty | tile +21.0 ps at SS, +16.4 ps at FF (shift), +17.5 ps at FF (func); top +7.3 ps after the clock tree, -25.7 ps at global route | tile sign-off run; runs/2026-12-20-top-backend.rst |
+| Core clock skew across all tiles and the top | 100 ps | tile alone 23.8 ps; flat 70.6 ps at SS and 57.8 ps at FF after the top's tree, with placement parasitics and each tile's registers at its pin plus the view's insertion (an estimate) | tile sign-off run; `scripts/top_clock_report.tcl`, runs/2026-12-20-top-backend.rst |
+| Static IR drop | 3% a rail: 0.5% tile, 2.5% top | tile 0.21%; top not measured yet | tile sign-off run |
+| SLVT share | at most 25% | tile 1.6%; top and whole not measured on the routed top yet | `scripts/check_slvt.py` on the final databases |
+| Tile starting utilization | 52% | 52% set; 56.3% of the core in cells after routing | `scripts/check_floorplan.py` on the tile's final database |
+| Tile cells | about 24,000 | 26,401 after synthesis, 28,598 placed | tile sign-off run |
+| Top cells, tiles excluded | about 17,000 | 23,606 after synthesis, 41,922 after the clock tree with 8,290 hold buffers | `make top-synth`, runs/2026-12-20-top-backend.rst |
 | Outline | 6:1 strip | 1,021.7 x 148.0 um (6.91:1), not met: the tile's cell area is 17% over the estimate at the required 52%, and the north band grew to 18.9 um to route | top run 10, runs/2026-12-20-top-congestion.rst |
-| Hold at SS and FF, skew, IR drop, DRC, LVS | see the specification | not measured yet (no clock tree or routing) | |
+| Tile power | | 8.6 mW on the bench workload | tile sign-off run |
+| DRC and LVS | no class of error beyond a stock block's | tile clean (0 violations, 11,309 markers in stock-block rules); top not measured yet | tile sign-off run |
 
 ## Building and testing
 
 The project needs the machine's `signoff` command (the sign-off tool; only its
 SIGNOFF PASS counts as signed off), OpenROAD, Yosys with `read_slang`,
-Verilator, Icarus Verilog and the ASAP7 platform of OpenROAD-flow-scripts under
-`$FLOW_HOME`. The build folder `build/` may be a link to a cache folder.
+Verilator, Icarus Verilog, KLayout's Python module and the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME`. The build folder `build/` may be a
+link to a cache folder.
 
 The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` on both levels, the flow
-through global placement of the tile, `signoff run --early` on the tile's
-placed database and the top's netlist, the floorplan and SLVT checks, and a
-self-test in which each of the project's own checks fails on a bad input from
-`tests/cases/`.
+It runs `signoff run --only lock,design,bench,mutants,coverage` on both
+levels, the flow through global placement of the tile, `signoff run --early`
+on the tile's placed database and the top's netlist, the floorplan and SLVT
+checks, and the self-tests in which each of the project's own checks (SLVT,
+floorplan, GDS stream-out, scan flush, flat timing, skew and register-file
+table) fails on a bad input from `tests/cases/`.
 
 Flow targets, one script a stage under `flow/`, each stage redone only when the
 content of its inputs changes:
 
-    make lane-synth lane-floorplan lane-place-global lane-place lane-views
-    make top-synth top-floorplan top-place-global top-place
+    make lane-synth lane-floorplan lane-place-global lane-place lane-cts lane-route lane-eco lane-final lane-views
+    make top-synth top-floorplan top-place-global top-place top-cts top-route top-eco top-final
     make THREADS=8 ...      # threads of every tool, pinned
+
+`make signoff` builds both levels from a clean checkout to GDS, runs
+`signoff run` on the tile and then on the top, and runs the project's own
+checks: the scan flush of every chain (`check-scan-lane`, `check-scan-top`),
+the SLVT share and floorplan checks on the final databases, the four-state
+reset check (`check-reset-x`), flat timing across both levels at SS and FF
+with the cross-level budget table (`check-flat-timing`), the flat core clock
+skew (`check-skew`) and the register-file port table (`check-regfile`).
+`make handoff` collects the hand-off views under `build/handoff/`.
 
 ## Documents
 
@@ -71,31 +88,42 @@ content of its inputs changes:
 
 ## Status
 
+The RTL is frozen at commit 9298a6a; a later RTL change cites a report, a
+design review row or a failing test.
+
 Closed:
 - Specification, interface and design review, reference model, full RTL at 16
-  lanes, self-checking bench (12 runs, all passing), mutants of both levels.
+  lanes, self-checking bench (12 runs, all passing), mutants of both levels,
+  100% line and branch coverage, which CI now runs.
 - Constraints by level and mode, sign-off configuration, CI.
-- Synthesis and placement of both levels.
+- The tile from synthesis to GDS: scan chains stitched by location, its own
+  clock tree, routing, an ECO for hold, fill, GDS and the timing views at SS,
+  TT and FF, each written in a session of its own.
+- The project's own checks: scan flush, four-state reset, SLVT share,
+  floorplan and chains, flat timing, flat skew and the register-file table,
+  each with a self-test on bad inputs.
 
 Open, each also listed in `signoff/pending` where sign-off judges it:
-- Scan stitching (flops are scan flops with their inputs tied low), clock
-  trees, hold repair, detailed routing, GDS, the tile's final views and every
-  sign-off check that needs them. No full `signoff run` has been made.
+- The tile's sign-off is OPEN: `alu_code_r[0]` misses setup at SS by 2.9 ps
+  after the ECO's rerouting. The ECO stage does not yet follow its rerouting
+  with threshold swaps, which keep every wire.
+- The top is placed with its designed clock structure and globally routed
+  without overflow. Its detailed routing, finish, GDS and whole `signoff
+  run`, and the flat timing, flat skew and register-file scripts on the two
+  finished levels, have not run yet. The first detailed routing stopped with
+  DRT-0073 because the tile's abstract covered its edge pins; the abstract now
+  keeps the tile's own shapes.
+- At the top, hold repair with global-route parasitics was too slow, so only
+  scan inputs are buffered for hold at global route (-25.7 ps of hold left
+  there). The ECO stage on the routed top is the next step.
 - The 6:1 outline (6.91:1 measured, see above).
-- The tile misses by -14.1 ps with global-route parasitics on the MAC
-  accumulate stage, and the top by -5.4 ps on a load-write control; both are
-  met at placement.
-- The tile's views are written from its placed database. Their clock-tree path
-  carries the unbuilt clock net (1.7 ns), which the top subtracts from every
-  clock-to-output arc while its clocks are ideal, so the top's slack on
-  tile-launched paths reads too high. `scripts/cross_level.tcl` reads those
-  arcs directly.
 - The register slice is not held in four byte columns: one region per byte
   stopped global placement (GPL-0301).
-- Coverage is not in CI yet.
-- The skew script, the scan shift simulation and the register-file port table
-  are not written yet. The four-state reset check runs with
-  `make check-reset-x` and passes.
+- The build stamps of this session's runs predate the last edits of the
+  constraints (their `func` and `shift` branches only) and of the ECO and
+  routing scripts, so the next `make` rebuilds both levels from the floorplan.
+  The top's routing, ECO and finish stages ran from `build/` with the
+  Makefile's commands while the stamps of the earlier stages were stale.
 
 Mutant survivors (`signoff run --only bench,mutants` at both levels,
 2026-12-20). On the top, 48 of 50 are caught, against 45 before the bench
