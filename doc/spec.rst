@@ -577,6 +577,17 @@ vertically. The tiles block M1 to M6 to the top, so the top's horizontal wires
 run in the bands on M4 and M6, and M7 is the only layer on which the top can
 cross a tile.
 
+The global router's layer adjustments follow the congestion each level showed.
+In the tile, M2 and M3 carried most of the wire and most of the detailed
+router's markers, so M2 keeps 0.5 of its tracks back, M3 0.4 and M4 to M6
+0.15, which moved wire onto M4 and M5 (runs/2026-12-20-lane-backend.rst). At
+the top the overflow lay round the centre column and in the north band beside
+it after the clock tree's hold buffers, and it cleared only with 0.1 on every
+layer, clock nets allowed from M2 up and the tree's double spacing removed
+(runs/2026-12-20-top-backend.rst). The tile's abstract keeps its own shapes as
+obstructions, so the top's router reaches the tile pins from outside the
+tile's edge.
+
 Clocks
 ------
 
@@ -823,7 +834,8 @@ net, and the top's analysis feeds the strap at three points under the 16 um
 pad. ``scripts/bump_sources.tcl`` writes these points from the top's
 floorplan into the top's sign-off configuration.
 
-The static drop on each rail is limited to 3% in all. A tile is analysed
+The tile's own drop is 0.21% (1.5 mV) on the bench workload (tile sign-off
+run of 2026-12-20). The static drop on each rail is limited to 3% in all. A tile is analysed
 with ideal supplies at its M6 pins, and the top with each tile drawing its
 current at those pins. A cell inside a tile therefore sees the top's drop down
 to the tile pins plus the tile's own drop from the pins to its rails, so the
