@@ -71,3 +71,21 @@ call of ``repair_timing -hold``, and a buffer at a data pin whose setup slack
 was read first took minutes each, so the top buffers only its scan inputs at
 this stage: 933, 354 and 170 buffers in three rounds. The stage then read
 -84.0 ps of setup and -25.7 ps of hold at global route.
+
+Detailed routing
+----------------
+
+The first detailed routing stopped at pin access::
+
+  [ERROR DRT-0073] No access point for gen_lane\[0\].u_lane/scan_en (vxu_lane).
+
+The tile's abstract, written with ``-bloat_occupied_layers``, covered every
+layer from M1 to M6 with one obstruction over the whole tile, so the pins on
+the tile's edge lay inside it. The views are now written with the tile's own
+shapes as obstructions (4,227 lines of obstruction in place of one
+rectangle per layer), and the top was placed again from its floorplan on
+them. Placement and the clock tree gave the same figures as before, global
+routing again ended without overflow (-76.4 ps of setup, -53.2 ps of hold),
+and after setup repair and the scan-input buffers (936, 267 and 121) the
+stage read +2.5 ps of setup and -30.4 ps of hold at global route. Pin access
+then passed.
