@@ -89,3 +89,31 @@ routing again ended without overflow (-76.4 ps of setup, -53.2 ps of hold),
 and after setup repair and the scan-input buffers (936, 267 and 121) the
 stage read +2.5 ps of setup and -30.4 ps of hold at global route. Pin access
 then passed.
+
+The first iteration of detailed routing took 28.7 minutes with 8 threads and
+ended with 18,853 markers, most of them on M2, where global routing at an
+adjustment of 0.1 had filled the tracks::
+
+  Viol/Layer     M2     M3     M4
+  EOL          1136    278    232
+  Short        2543    584    803
+  eolKeepOut   5082    939   1141
+
+At that rate the routing could not end within this pass, so no routed top,
+GDS or sign-off run of the top exists yet. The cause is the density round the
+centre column once the clock tree's hold buffers are in: global routing met
+the overflow only by handing the detailed router nearly every M2 track. The
+next run has to relieve that region at placement (a wider north band or
+centre column, or a lower density there) and keep the adjustments near 0.25.
+A lower clock latency at the top would also cut the 8,290 hold buffers, most of
+which the 5% derates of an 873 ps tree put on the unit's input ports.
+
+Flat skew could not be measured on this database either: the top's clock
+buffers and their output nets had the same names (310 of them), which makes
+node names in a parasitics file ambiguous, and the skew script stopped on the
+reader's warnings, as it should::
+
+  Warning 1652: build/lead/flat-top/parasitics/SS.spef line 438101, pin clk_centre:3 not found.
+
+``flow/vxu/clock.tcl`` now names each buffer after its net with ``_buf``
+appended.
