@@ -231,3 +231,25 @@ figure that the stage does not measure.
      - 0
      - 3,339.7
      - runs/2026-12-20-lane-backend.rst, runs/signoff.csv
+   * - 2026-12-20 top 11
+     - vxu
+     - clock tree
+     - +2.6
+     - 0
+     - -130.2
+     - +7.3
+     - n/m
+     - 961 at the tile's adjustments, 0 at 0.1
+     - 104,583.2
+     - runs/2026-12-20-top-backend.rst
+   * - 2026-12-20 top 12
+     - vxu
+     - detailed route, first iteration (not finished in this pass)
+     - n/m
+     - n/m
+     - +2.5
+     - -30.4 (GR)
+     - 18,853 router markers after the first iteration
+     - 0
+     - 104,686.1
+     - runs/2026-12-20-top-backend.rst

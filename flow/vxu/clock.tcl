@@ -71,9 +71,11 @@ set repeater_step 100.0
 proc place_buffer {net loads cell x y name} {
   set original [[sta::sta_to_db_net [get_nets $net]] getName]
   set options [expr {[llength $loads] ? [list -load_pins $loads] : [list -net $net]}]
+  # The buffer and its output net get different names, because a parasitics file cannot tell
+  # apart a net node and an instance pin of one name.
   set inst [sta::sta_to_db_inst [insert_buffer {*}$options -buffer_cell $cell \
-    -location [list [format %.3f $x] [format %.3f $y]] -buffer_name $name -net_name $name]]
-  $inst rename $name
+    -location [list [format %.3f $x] [format %.3f $y]] -buffer_name ${name}_buf -net_name $name]]
+  $inst rename ${name}_buf
   $inst setSourceType NETLIST
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
@@ -88,7 +90,7 @@ proc place_buffer {net loads cell x y name} {
 }
 
 proc buffer_input {name} {
-  return [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  return [get_pins -of_objects [get_cells ${name}_buf] -filter "direction == input"]
 }
 
 # Repeaters on the run from a driver to the buffer name, placed from the far end.

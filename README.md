@@ -16,9 +16,9 @@ MAC and pipeline around it (tile sign-off run of 2026-12-20).
 
 **The design is not signed off.** The tile is routed and its whole
 `signoff run` ends SIGNOFF OPEN, with one input register 2.9 ps short of
-setup at SS. The top is placed with its clock structure and globally routed
-without overflow; its detailed routing and sign-off are open, as listed in
-the status below.
+setup at SS. The top is placed with its clock structure and globally routed;
+its detailed routing did not end in this pass, and its sign-off is open, as
+listed in the status below.
 
 ## Targets and measured results
 
@@ -28,8 +28,8 @@ the status below.
 | Sustained ALU operations a cycle | 1.0 | 1.000 | `signoff run`, bench `+test=workload` |
 | int8 MACs a cycle | 64 (4 a lane) | 64.000 | `signoff run`, bench `+test=workload` |
 | Core clock, tile | 1,176 ps at SS, 5% OCV, 35 ps uncertainty | setup -2.9 ps at SS (one input register), +62.5 ps at FF; hold +16.4 ps | tile sign-off run, runs/2026-12-20-lane-backend.rst |
-| Core clock, top | as above, and 2,500 ps on `fclk` | +2.6 ps after the clock tree with placement parasitics, -84.0 ps at global route; not routed yet | runs/2026-12-20-top-backend.rst |
-| Hold at SS and FF | 8 ps uncertainty | tile +21.0 ps at SS, +16.4 ps at FF (shift), +17.5 ps at FF (func); top +7.3 ps after the clock tree, -25.7 ps at global route | tile sign-off run; runs/2026-12-20-top-backend.rst |
+| Core clock, top | as above, and 2,500 ps on `fclk` | +2.6 ps after the clock tree with placement parasitics, +2.5 ps at global route after repair; not detail-routed yet | runs/2026-12-20-top-backend.rst |
+| Hold at SS and FF | 8 ps uncertainty | tile +21.0 ps at SS, +16.4 ps at FF (shift), +17.5 ps at FF (func); top +7.3 ps after the clock tree, -30.4 ps at global route | tile sign-off run; runs/2026-12-20-top-backend.rst |
 | Core clock skew across all tiles and the top | 100 ps | tile alone 23.8 ps; flat 70.6 ps at SS and 57.8 ps at FF after the top's tree, with placement parasitics and each tile's registers at its pin plus the view's insertion (an estimate) | tile sign-off run; `scripts/top_clock_report.tcl`, runs/2026-12-20-top-backend.rst |
 | Static IR drop | 3% a rail: 0.5% tile, 2.5% top | tile 0.21%; top not measured yet | tile sign-off run |
 | SLVT share | at most 25% | tile 1.6%; top and whole not measured on the routed top yet | `scripts/check_slvt.py` on the final databases |
@@ -108,14 +108,18 @@ Open, each also listed in `signoff/pending` where sign-off judges it:
   after the ECO's rerouting. The ECO stage does not yet follow its rerouting
   with threshold swaps, which keep every wire.
 - The top is placed with its designed clock structure and globally routed
-  without overflow. Its detailed routing, finish, GDS and whole `signoff
-  run`, and the flat timing, flat skew and register-file scripts on the two
-  finished levels, have not run yet. The first detailed routing stopped with
-  DRT-0073 because the tile's abstract covered its edge pins; the abstract now
-  keeps the tile's own shapes.
+  without overflow, but only at a layer adjustment of 0.1, and its first
+  detailed-routing iteration left 18,853 markers, most on M2 round the
+  centre column. Its routing, ECO, finish, GDS and whole `signoff run` did not
+  end in this pass, so the flat timing, flat skew and register-file scripts
+  have not run on two finished levels either. The density round the centre
+  column after the tree's 8,290 hold buffers is the cause to work on
+  (runs/2026-12-20-top-backend.rst).
+- The top's clock buffers shared their names with their output nets, which
+  makes a parasitics file ambiguous; `flow/vxu/clock.tcl` now names them apart.
 - At the top, hold repair with global-route parasitics was too slow, so only
-  scan inputs are buffered for hold at global route (-25.7 ps of hold left
-  there). The ECO stage on the routed top is the next step.
+  scan inputs are buffered for hold at global route. The ECO stage has not run
+  on the top.
 - The 6:1 outline (6.91:1 measured, see above).
 - The register slice is not held in four byte columns: one region per byte
   stopped global placement (GPL-0301).
