@@ -117,3 +117,24 @@ reader's warnings, as it should::
 
 ``flow/vxu/clock.tcl`` now names each buffer after its net with ``_buf``
 appended.
+
+Flat skew at the clock tree
+---------------------------
+
+A clock-tree run with the renamed buffers gave the same figures, and
+``make check-skew`` then read its netlist with placement-estimated
+parasitics, and the routed tile's netlist with the tile sign-off run's
+extracted parasitics on all 16 instances (an estimate, since the top is not
+routed)::
+
+  level                    sinks    min ps    max ps spread ps
+  vxu                       4627     839.6     937.0      97.4
+  gen_lane[0].u_lane        1804     903.4     927.1      23.8
+  gen_lane[15].u_lane       1804     898.3     922.1      23.8
+  port registers            1574     864.6     914.2      49.6
+  all                      33491     839.6     937.0      97.4
+  skew 97.4 ps, port registers 49.6 ps, limit 100 ps
+
+At FF the skew was 83.7 ps and the port registers' spread 63.9 ps. The tiles
+sit inside the top's own spread, which alone almost fills the 100 ps, so the
+top's register trees are where skew must come from next.

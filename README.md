@@ -30,7 +30,7 @@ listed in the status below.
 | Core clock, tile | 1,176 ps at SS, 5% OCV, 35 ps uncertainty | setup -2.9 ps at SS (one input register), +62.5 ps at FF; hold +16.4 ps | tile sign-off run, runs/2026-12-20-lane-backend.rst |
 | Core clock, top | as above, and 2,500 ps on `fclk` | +2.6 ps after the clock tree with placement parasitics, +2.5 ps at global route after repair; not detail-routed yet | runs/2026-12-20-top-backend.rst |
 | Hold at SS and FF | 8 ps uncertainty | tile +21.0 ps at SS, +16.4 ps at FF (shift), +17.5 ps at FF (func); top +7.3 ps after the clock tree, -30.4 ps at global route | tile sign-off run; runs/2026-12-20-top-backend.rst |
-| Core clock skew across all tiles and the top | 100 ps | tile alone 23.8 ps; flat 70.6 ps at SS and 57.8 ps at FF after the top's tree, with placement parasitics and each tile's registers at its pin plus the view's insertion (an estimate) | tile sign-off run; `scripts/top_clock_report.tcl`, runs/2026-12-20-top-backend.rst |
+| Core clock skew across all tiles and the top | 100 ps | tile alone 23.8 ps; flat 97.4 ps at SS and 83.7 ps at FF over 33,491 registers, the top's own spread being 97.4 ps (an estimate: the top's clock-tree database with placement parasitics, the routed tiles with their extracted ones) | tile sign-off run; `make check-skew` on those inputs, runs/2026-12-20-top-backend.rst |
 | Static IR drop | 3% a rail: 0.5% tile, 2.5% top | tile 0.21%; top not measured yet | tile sign-off run |
 | SLVT share | at most 25% | tile 1.6%; top and whole not measured on the routed top yet | `scripts/check_slvt.py` on the final databases |
 | Tile starting utilization | 52% | 52% set; 56.3% of the core in cells after routing | `scripts/check_floorplan.py` on the tile's final database |
