@@ -138,3 +138,47 @@ routed)::
 At FF the skew was 83.7 ps and the port registers' spread 63.9 ps. The tiles
 sit inside the top's own spread, which alone almost fills the 100 ps, so the
 top's register trees are where skew must come from next.
+
+Flat timing and the register-file table at the clock tree
+---------------------------------------------------------
+
+On the same inputs (an estimate, with the top unrouted), ``make
+check-flat-timing`` met setup at FF and missed it by 3.5 ps at SS on four
+top paths, and missed hold across the levels, by up to 17.0 ps at SS and
+42.4 ps at FF. Setup on every cross-level row is met with 149 to 816 ps to
+spare at SS; at FF the rows launched by top registers miss hold::
+
+  path                 launch capture  setup ps   hold ps   (FF)
+  operation broadcast  top    tile        661.2      -9.0
+  byte-active mask     top    tile        750.4     -38.1
+  scatter              top    tile        682.7     -30.2
+  load-write controls  top    tile        698.9     -42.4
+  core reset           top    tile        987.7     -27.5
+
+The top's clock reaches these launching registers earlier than the tiles'
+registers by more than the 30 ps minimum the tile's constraints assume, and
+the top's tree targets the insertion of the tile's view, which is written
+without a driver on the clock pin. The top's hold repair sees these paths
+only through the view's hold arcs, so the next top run has to pad them at the
+top side, and the balance target should take the tile's insertion behind a
+real driver.
+
+``make check-regfile`` passed on every tile and port at both corners. The
+worst slacks are the same in all 16 tiles, since each tile's own paths are
+timed with its own extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Worst setup (port)
+     - Worst hold (port)
+     - Register slice cell area
+   * - SS
+     - +220.8 ps (MAC a)
+     - +72.6 ps (load write)
+     - 1,926.3 um2
+   * - FF
+     - +587.4 ps (MAC b)
+     - +31.0 ps (load write)
+     - 1,926.3 um2

@@ -37,6 +37,8 @@ listed in the status below.
 | Tile cells | about 24,000 | 26,401 after synthesis, 28,598 placed | tile sign-off run |
 | Top cells, tiles excluded | about 17,000 | 23,606 after synthesis, 41,922 after the clock tree with 8,290 hold buffers | `make top-synth`, runs/2026-12-20-top-backend.rst |
 | Outline | 6:1 strip | 1,021.7 x 148.0 um (6.91:1), not met: the tile's cell area is 17% over the estimate at the required 52%, and the north band grew to 18.9 um to route | top run 10, runs/2026-12-20-top-congestion.rst |
+| Register-file ports | worst slack on each of 5 read and 3 write ports positive in every tile | setup at least +220.8 ps at SS and hold at least +31.0 ps at FF in all 16 tiles; slice 1,926.3 um2 of cells (an estimate with the top unrouted) | `make check-regfile`, runs/2026-12-20-top-backend.rst |
+| Cross-level paths | the plan's budget table | setup met on every row at SS; hold missed at FF by up to 42.4 ps on the rows that top registers launch (an estimate with the top unrouted) | `make check-flat-timing`, runs/2026-12-20-top-backend.rst |
 | Tile power | | 8.6 mW on the bench workload | tile sign-off run |
 | DRC and LVS | no class of error beyond a stock block's | tile clean (0 violations, 11,309 markers in stock-block rules); top not measured yet | tile sign-off run |
 
