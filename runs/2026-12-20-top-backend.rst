@@ -99,8 +99,11 @@ adjustment of 0.1 had filled the tracks::
   Short        2543    584    803
   eolKeepOut   5082    939   1141
 
-At that rate the routing could not end within this pass, so no routed top,
-GDS or sign-off run of the top exists yet. The cause is the density round the
+The later iterations were faster, and the markers fell to 4,620, 3,942, 411,
+146, 134, 131 and 126 in the next seven iterations (1 hour 19 minutes in all),
+after which each iteration removed only a few. The routing had not ended when
+this pass closed, so no routed top, GDS or sign-off run of the top exists
+yet. The cause is the density round the
 centre column once the clock tree's hold buffers are in: global routing met
 the overflow only by handing the detailed router nearly every M2 track. The
 next run has to relieve that region at placement (a wider north band or

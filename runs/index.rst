@@ -244,12 +244,12 @@ figure that the stage does not measure.
      - runs/2026-12-20-top-backend.rst
    * - 2026-12-20 top 12
      - vxu
-     - detailed route, first iteration (not finished in this pass)
+     - detailed route, eighth iteration (not finished in this pass)
      - n/m
      - n/m
      - +2.5
      - -30.4 (GR)
-     - 18,853 router markers after the first iteration
+     - 126 router markers after the eighth iteration
      - 0
      - 104,686.1
      - runs/2026-12-20-top-backend.rst

@@ -110,9 +110,10 @@ Open, each also listed in `signoff/pending` where sign-off judges it:
   after the ECO's rerouting. The ECO stage does not yet follow its rerouting
   with threshold swaps, which keep every wire.
 - The top is placed with its designed clock structure and globally routed
-  without overflow, but only at a layer adjustment of 0.1, and its first
-  detailed-routing iteration left 18,853 markers, most on M2 round the
-  centre column. Its routing, ECO, finish, GDS and whole `signoff run` did not
+  without overflow, but only at a layer adjustment of 0.1. Detailed routing
+  went from 18,853 markers after its first iteration to 126 after its eighth,
+  most on M2 round the centre column, and was still running when this pass
+  closed. Its routing, ECO, finish, GDS and whole `signoff run` did not
   end in this pass, so the flat timing, flat skew and register-file scripts
   have not run on two finished levels either. The density round the centre
   column after the tree's 8,290 hold buffers is the cause to work on
