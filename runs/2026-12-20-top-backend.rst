@@ -116,7 +116,7 @@ buffers and their output nets had the same names (310 of them), which makes
 node names in a parasitics file ambiguous, and the skew script stopped on the
 reader's warnings, as it should::
 
-  Warning 1652: build/lead/flat-top/parasitics/SS.spef line 438101, pin clk_centre:3 not found.
+  Warning 1652: parasitics/SS.spef line 438101, pin clk_centre:3 not found.
 
 ``flow/vxu/clock.tcl`` now names each buffer after its net with ``_buf``
 appended.
