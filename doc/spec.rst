@@ -418,12 +418,12 @@ runs/2026-12-20-top-congestion.rst). A tile holds 26,524 cells and about
 58.752 × 105.840 um (392 rows). The top's own logic is 23,606 cells. Global
 routing of the trial floorplan overflowed in the north band west of the centre
 column, where the issue and broadcast logic meets the buses to the west tiles,
-and the north band was raised to 18.90 um (70 rows). The south band stayed at
-22.14 um with no overflow. The die is then 1,021.680 × 147.960 um, an aspect
-ratio of 6.91:1. A ratio of 6:1 does not hold with the tile as synthesized: at
-this height it would need tiles of about 50.4 um, which is a starting
-utilization of about 61% instead of 52%, and with the tile as it is it would
-need a height of 170 um, 22 um of band with nothing in it.
+and the north band was raised to 18.90 um (70 rows), for a die of 1,021.680 ×
+147.960 um (6.91:1). That placement routed globally, but once the clock tree
+and its hold buffers were in, the detailed router could not clear the region
+round the centre column (runs/2026-12-20-top-backend.rst). Both bands were then
+raised until the die is 6:1, the north band to 30.24 um (112 rows) and the
+south band to 33.21 um (123 rows), which gives a die of 1,021.680 × 170.370 um.
 
 .. list-table::
    :header-rows: 1
@@ -433,13 +433,13 @@ need a height of 170 um, 22 um of band with nothing in it.
      - Placed (um)
    * - Die
      - 856 × 142
-     - 1,021.680 × 147.960
+     - 1,021.680 × 170.370
    * - North band
      - 14
-     - 18.90
+     - 30.24
    * - South band
      - 22
-     - 22.14
+     - 33.21
    * - Tile
      - 49 × 106
      - 58.752 × 105.840

@@ -65,7 +65,7 @@ for {set round 0} {$round < 2} {incr round} {
   }
   set count 0
   foreach name [lsort -unique $names] {
-    insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $name] \
+    insert_buffer -buffer_cell $scan_hold_buffer -load_pins [get_pins $name] \
       -buffer_name eco_scan_hold_${round}_$count -net_name eco_scan_hold_net_${round}_$count
     incr count
   }
@@ -92,6 +92,15 @@ set_routing_layers -signal M2-${max_layer} -clock ${clock_min_layer}-${max_layer
 global_route -congestion_iterations $congestion_iterations \
   -congestion_report_file $reports/eco_congestion.rpt -verbose
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+read_extracted $build/eco_rerouted.spef
+report_stage "rerouted"
+
+# The new wires move setup by a few ps either way. Threshold swaps keep every footprint and pin,
+# so they need no routing.
+if {[sta::worst_slack -max] < 0} {
+  repair_timing -setup -sequence VTSwapSpeed -setup_margin 0
+  report_stage "threshold swaps after rerouting"
+}
 write_stage_db $build/eco.odb
 
 read_extracted $build/eco.spef

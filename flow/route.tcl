@@ -38,7 +38,7 @@ source $::env(FLOW_DIR)/hold_fix.tcl
 # data pin whose setup slack had to be read first took minutes each, so the top buffers only its
 # scan inputs here. Their misses at global route were most of the top's.
 if {[info exists route_hold_by_pins] && $route_hold_by_pins} {
-  buffer_scan_inputs $hold_margin_ps 3 $hold_buffer route_scan_hold
+  buffer_scan_inputs $hold_margin_ps 3 $scan_hold_buffer route_scan_hold
 } else {
   repair_hold_rounds $hold_margin_ps 4
 }

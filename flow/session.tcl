@@ -3,6 +3,9 @@ source $::env(FLOW_DIR)/$::env(DESIGN)/settings.tcl
 if {[file exists $::env(FLOW_DIR)/$::env(DESIGN)/backend.tcl]} {
   source $::env(FLOW_DIR)/$::env(DESIGN)/backend.tcl
 }
+if {[info exists hold_buffer] && ![info exists scan_hold_buffer]} {
+  set scan_hold_buffer $hold_buffer
+}
 set build $::env(BUILD_DIR)
 set reports $build/reports
 set_thread_count $::env(THREADS)

@@ -11,10 +11,11 @@ set macro_lefs [list $lane_views/vxu_lane.lef]
 set macro_libs [list $lane_views/vxu_lane_ss.lib]
 
 # floorplan
-set south_band_rows 82
-# 70 rows bring the north band's buses beside the centre column, about 310 wires, to 45% of
-# its M4 and M6 tracks, which leaves room for the top's logic that meets them there.
-set north_band_rows 70
+# The bands are raised until the die is 6:1. At 70 rows of north band and 82 of south band the
+# placed design routed globally, but after the clock tree and its hold buffers the detailed router
+# left markers round the centre column, so the 83 rows that 6:1 asks for go to the bands.
+set south_band_rows 123
+set north_band_rows 112
 set channel 2.16
 set centre_width 40.0
 set grid_step 0.432
