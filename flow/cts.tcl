@@ -40,8 +40,8 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_utilization 80
 source $::env(FLOW_DIR)/hold_fix.tcl
 repair_hold_rounds $hold_margin_ps 4
-if {[info exists tile_output_hold_margin_ps]} {
-  buffer_block_outputs $tile_output_hold_margin_ps 3 $tile_output_hold_buffer $hold_setup_reserve_ps tile_out_hold
+if {[info exists tile_hold_margins_ps]} {
+  buffer_tile_paths {*}$tile_hold_margins_ps 3 $tile_hold_buffer $hold_setup_reserve_ps tile_hold
 }
 detailed_placement
 estimate_parasitics -placement

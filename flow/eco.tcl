@@ -44,32 +44,52 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The top keeps its routing and reroutes only the nets that the ECO touches, so global routing
+# is started before the edits, to see them.
+set reroute_all [expr {![info exists eco_reroute_touched] || !$eco_reroute_touched}]
+if {!$reroute_all} {
+  dict for {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set_routing_layers -signal M2-${max_layer} -clock ${clock_min_layer}-${max_layer}
+  global_route -start_incremental
+  set old_insts {}
+  foreach inst [$block getInsts] {
+    dict set old_insts [$inst getName] 1
+  }
+}
+
 # hold by buffers, setup by threshold swaps only, so no placed cell changes its footprint
 if {$setup < 0} {
   repair_timing -setup -sequence VTSwapSpeed -setup_margin 0
 }
-repair_hold_rounds $eco_hold_margin_ps 3
-# The routed parasitics stay loaded, so the buffers at data pins go in without a new estimate.
-buffer_hold_endpoints $eco_hold_margin_ps 2 $hold_buffer $hold_setup_reserve_ps 0 eco_hold_pin
+if {[info exists route_hold_by_pins] && $route_hold_by_pins} {
+  buffer_hold_pins $eco_hold_margin_ps 3 $scan_hold_buffer $route_hold_setup_reserve_ps eco_hold
+  buffer_hold_endpoints $eco_hold_margin_ps 2 $hold_buffer $hold_setup_reserve_ps 0 eco_hold_pin
+} else {
+  repair_hold_rounds $eco_hold_margin_ps 3
+  # The routed parasitics stay loaded, so the buffers at data pins go in without a new estimate.
+  buffer_hold_endpoints $eco_hold_margin_ps 2 $hold_buffer $hold_setup_reserve_ps 0 eco_hold_pin
 
-# scan inputs
-# The flow times a scan input at the functional period, but it carries data only in shift, at
-# 10 ns, so its hold buffers need no setup slack here.
-for {set round 0} {$round < 2} {incr round} {
-  set names {}
-  foreach end [find_timing_paths -path_delay min -group_path_count 2000 -slack_max $eco_hold_margin_ps] {
-    set name [get_full_name [get_property $end endpoint]]
-    if {[string match */SI $name]} {
-      lappend names $name
+  # scan inputs
+  # The flow times a scan input at the functional period, but it carries data only in shift, at
+  # 10 ns, so its hold buffers need no setup slack here.
+  for {set round 0} {$round < 2} {incr round} {
+    set names {}
+    foreach end [find_timing_paths -path_delay min -group_path_count 2000 -slack_max $eco_hold_margin_ps] {
+      set name [get_full_name [get_property $end endpoint]]
+      if {[string match */SI $name]} {
+        lappend names $name
+      }
     }
+    set count 0
+    foreach name [lsort -unique $names] {
+      insert_buffer -buffer_cell $scan_hold_buffer -load_pins [get_pins $name] \
+        -buffer_name eco_scan_hold_${round}_$count -net_name eco_scan_hold_net_${round}_$count
+      incr count
+    }
+    puts "eco: hold buffers at scan inputs, round $round: $count"
   }
-  set count 0
-  foreach name [lsort -unique $names] {
-    insert_buffer -buffer_cell $scan_hold_buffer -load_pins [get_pins $name] \
-      -buffer_name eco_scan_hold_${round}_$count -net_name eco_scan_hold_net_${round}_$count
-    incr count
-  }
-  puts "eco: hold buffers at scan inputs, round $round: $count"
 }
 detailed_placement
 foreach inst $placed {
@@ -77,20 +97,42 @@ foreach inst $placed {
 }
 
 # routing again from the changed placement
-# A fresh session has no guides of the first routing, so the router would lay every net again over
-# its old wires. The signal wires are removed instead and the block is routed anew.
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
+if {$reroute_all} {
+  # A fresh session has no guides of the first routing, so the router would lay every net again
+  # over its old wires. The signal wires are removed instead and the block is routed anew.
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
   }
-  odb::dbWire_destroy [$net getWire]
+  dict for {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set_routing_layers -signal M2-${max_layer} -clock ${clock_min_layer}-${max_layer}
+  global_route -congestion_iterations $congestion_iterations \
+    -congestion_report_file $reports/eco_congestion.rpt -verbose
+} else {
+  set touched {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $old_insts [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [dict size $touched] nets to route again"
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 }
-dict for {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-set_routing_layers -signal M2-${max_layer} -clock ${clock_min_layer}-${max_layer}
-global_route -congestion_iterations $congestion_iterations \
-  -congestion_report_file $reports/eco_congestion.rpt -verbose
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
 read_extracted $build/eco_rerouted.spef
 report_stage "rerouted"

@@ -34,11 +34,8 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin_ps -repair_tns 100 -max_utilization 85
 source $::env(FLOW_DIR)/hold_fix.tcl
-# At the top each hold repair with global-route parasitics took over 20 minutes, and a buffer at a
-# data pin whose setup slack had to be read first took minutes each, so the top buffers only its
-# scan inputs here. Their misses at global route were most of the top's.
 if {[info exists route_hold_by_pins] && $route_hold_by_pins} {
-  buffer_scan_inputs $hold_margin_ps 3 $scan_hold_buffer route_scan_hold
+  buffer_hold_pins $hold_margin_ps 4 $scan_hold_buffer $route_hold_setup_reserve_ps route_hold
 } else {
   repair_hold_rounds $hold_margin_ps 4
 }

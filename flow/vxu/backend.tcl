@@ -11,23 +11,30 @@ set hold_buffer BUFx2_ASAP7_75t_L
 # cells give twice the delay for 1.4 times the area.
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set scan_hold_buffer HB4xp67_ASAP7_75t_L
-# A flat run on the clock-tree database missed hold by up to 44.4 ps at SS on paths from the
-# tiles' gather outputs that the top, timing the view, had repaired to its 10 ps margin.
-set tile_output_hold_margin_ps 60
-set tile_output_hold_buffer HB4xp67_ASAP7_75t_L
+# A flat run on the clock-tree database, where the top had repaired hold to 10 ps on the tiles'
+# views, missed by up to 44.4 ps at SS on paths from the tiles' gather outputs, and by up to
+# 4.6 ps at FF on paths into the tiles. Margins for paths from and to a tile, in that order.
+set tile_hold_margins_ps {60 20}
+set tile_hold_buffer HB4xp67_ASAP7_75t_L
 set hold_setup_reserve_ps 25
 
 # routing
-# Overflow round the centre column fell from 961 to 282 after five global-routing iterations
-# once clock nets could use M2 and M3 and lost the tree's double spacing.
-set clock_min_layer M2
+# On the 6:1 die the clock nets keep to M4 and up, as the tree's estimate assumes. On M2 and M3 a
+# global-routing trial read 44 ps more setup loss at the same overflow (none).
+set clock_min_layer M4
+# The tree's double spacing was dropped when the centre column overflowed on the old die.
 set clock_ndr 0
 # With the bands at 6:1 and the delay cells for hold, a global-routing trial on the clock-tree
 # database left no overflow at the tile's adjustments, which keep most wire off M2.
 set route_adjustments {M2 0.5 M3 0.4 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set route_setup_margin_ps 10
 set route_hold_by_pins 1
+# room for one HB4 (56 ps at SS) on the setup side
+set route_hold_setup_reserve_ps 70
 set route_iterations 64
 
 # eco on the routed database
+# Only the nets that the ECO touches are routed again, since a whole new routing of the top costs
+# as much as its first.
+set eco_reroute_touched 1
 set eco_hold_margin_ps 5
