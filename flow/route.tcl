@@ -43,6 +43,17 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_stage "repair at global route"
+
+# The hold cells and their legalization move wires of paths that setup repair had just met, so
+# setup is repaired once more on the new routing.
+if {[sta::worst_slack -max] < 0} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $route_setup_margin_ps -repair_tns 100 -max_utilization 85
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/route_congestion_repair2.rpt
+  estimate_parasitics -global_routing
+  report_stage "setup repair after hold"
+}
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $reports/route_grt_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
