@@ -44,24 +44,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The top keeps its routing and reroutes only the nets that the ECO touches, so global routing
-# is started before the edits, to see them.
-set reroute_all [expr {![info exists eco_reroute_touched] || !$eco_reroute_touched}]
-if {!$reroute_all} {
-  dict for {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  set_routing_layers -signal M2-${max_layer} -clock ${clock_min_layer}-${max_layer}
-  global_route -start_incremental
-  set old_insts {}
-  foreach inst [$block getInsts] {
-    dict set old_insts [$inst getName] 1
-  }
-}
-
 # hold by buffers, setup by threshold swaps only, so no placed cell changes its footprint
 if {$setup < 0} {
-  repair_timing -setup -sequence VTSwapSpeed -setup_margin 0
+  repair_timing -setup -sequence vt_swap -setup_margin 0
 }
 if {[info exists route_hold_by_pins] && $route_hold_by_pins} {
   buffer_hold_pins $eco_hold_margin_ps 3 $scan_hold_buffer $route_hold_setup_reserve_ps eco_hold
@@ -97,42 +82,20 @@ foreach inst $placed {
 }
 
 # routing again from the changed placement
-if {$reroute_all} {
-  # A fresh session has no guides of the first routing, so the router would lay every net again
-  # over its old wires. The signal wires are removed instead and the block is routed anew.
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    odb::dbWire_destroy [$net getWire]
+# A fresh session has no guides of the first routing, so the router would lay every net again over
+# its old wires. The signal wires are removed instead and the block is routed anew.
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
   }
-  dict for {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  set_routing_layers -signal M2-${max_layer} -clock ${clock_min_layer}-${max_layer}
-  global_route -congestion_iterations $congestion_iterations \
-    -congestion_report_file $reports/eco_congestion.rpt -verbose
-} else {
-  set touched {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $old_insts [$inst getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: [dict size $touched] nets to route again"
-  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+  odb::dbWire_destroy [$net getWire]
 }
+dict for {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal M2-${max_layer} -clock ${clock_min_layer}-${max_layer}
+global_route -congestion_iterations $congestion_iterations \
+  -congestion_report_file $reports/eco_congestion.rpt -verbose
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
 read_extracted $build/eco_rerouted.spef
 report_stage "rerouted"
@@ -140,7 +103,7 @@ report_stage "rerouted"
 # The new wires move setup by a few ps either way. Threshold swaps keep every footprint and pin,
 # so they need no routing.
 if {[sta::worst_slack -max] < 0} {
-  repair_timing -setup -sequence VTSwapSpeed -setup_margin 0
+  repair_timing -setup -sequence vt_swap -setup_margin 0
   report_stage "threshold swaps after rerouting"
 }
 write_stage_db $build/eco.odb

@@ -54,6 +54,14 @@ if {[sta::worst_slack -max] < 0} {
   estimate_parasitics -global_routing
   report_stage "setup repair after hold"
 }
+if {[info exists route_hold_by_pins] && $route_hold_by_pins && [sta::worst_slack -min] < 0} {
+  global_route -start_incremental
+  buffer_hold_pins $hold_margin_ps 2 $scan_hold_buffer $route_hold_setup_reserve_ps route_hold_last
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/route_congestion_repair3.rpt
+  estimate_parasitics -global_routing
+  report_stage "hold after setup repair"
+}
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $reports/route_grt_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \

@@ -34,7 +34,4 @@ set route_hold_setup_reserve_ps 70
 set route_iterations 64
 
 # eco on the routed database
-# Only the nets that the ECO touches are routed again, since a whole new routing of the top costs
-# as much as its first.
-set eco_reroute_touched 1
 set eco_hold_margin_ps 5
