@@ -580,11 +580,14 @@ cross a tile.
 The global router's layer adjustments follow the congestion each level showed.
 In the tile, M2 and M3 carried most of the wire and most of the detailed
 router's markers, so M2 keeps 0.5 of its tracks back, M3 0.4 and M4 to M6
-0.15, which moved wire onto M4 and M5 (runs/2026-12-20-lane-backend.rst). At
-the top the overflow lay round the centre column and in the north band beside
-it after the clock tree's hold buffers, and it cleared only with 0.1 on every
-layer, clock nets allowed from M2 up and the tree's double spacing removed
-(runs/2026-12-20-top-backend.rst). The tile's abstract keeps its own shapes as
+0.15, which moved wire onto M4 and M5 (runs/2026-12-20-lane-backend.rst). On
+the first die of the top the overflow lay round the centre column and in the
+north band beside it after the clock tree's hold buffers, and it cleared only
+with 0.1 on every layer, clock nets allowed from M2 up and the tree's double
+spacing removed (runs/2026-12-20-top-backend.rst). On the 6:1 die the top
+routes globally without overflow at the tile's adjustments, with clock nets on
+M4 and up, which is the layer that the tree's wire estimate assumes
+(runs/2026-12-20-top-closure.rst). The tile's abstract keeps its own shapes as
 obstructions, so the top's router reaches the tile pins from outside the
 tile's edge.
 
@@ -640,6 +643,16 @@ top's register mean less the tile's insertion from its view.
 
 ``fclk`` has a small tree of its own at the west end of the north band. No
 path between the two clocks is timed except under the crossing rule below.
+
+Hold at the top is repaired with the kit's delay cells (HB1xp67 to
+HB4xp67), which the flow otherwise bars as slow buffers. The port budgets count
+from a mean arrival near 870 ps at SS, so the 5% derates of both clock paths
+ask about 90 ps of every input from the unit's pins. The tile's view gives each
+output a single clock-to-output arc, its slowest, which the top also uses for
+hold, so the top reads too much hold slack where a tile output also has a
+shorter path. Paths that a tile launches are therefore repaired to 60 ps of
+hold slack on the view, and paths that a tile captures to 20 ps, from the
+margins that flat timing showed (runs/2026-12-20-top-closure.rst).
 
 Resets
 ------

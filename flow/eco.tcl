@@ -23,6 +23,40 @@ proc read_extracted {path} {
     read_spef $path
   }
 }
+# Threshold swaps on the failing paths, from LVT to the SLVT cell of the same size, which has the
+# same footprint and pins. repair_timing's own vt_swap sequence also sized cells up, which moved
+# pins under the finished routing.
+proc swap_thresholds {rounds} {
+  set block [ord::get_db_block]
+  for {set round 0} {$round < $rounds && [sta::worst_slack -max] < 0} {incr round} {
+    set insts {}
+    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000] {
+      foreach point [get_property $path points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$cell ne ""} {
+          dict set insts [get_full_name $cell] [sta::sta_to_db_inst $cell]
+        }
+      }
+    }
+    set count 0
+    dict for {name inst} $insts {
+      set master [[$inst getMaster] getName]
+      if {![string match *_ASAP7_75t_L $master]} {
+        continue
+      }
+      set twin [[ord::get_db] findMaster [string range $master 0 end-1]SL]
+      if {$twin ne "NULL"} {
+        $inst swapMaster $twin
+        incr count
+      }
+    }
+    puts "eco: threshold swaps, round $round: $count"
+    if {$count == 0} {
+      break
+    }
+  }
+}
+
 define_process_corner -ext_model_index 0 X
 read_extracted $build/eco_routed.spef
 report_stage "routed"
@@ -46,7 +80,7 @@ foreach inst [$block getInsts] {
 
 # hold by buffers, setup by threshold swaps only, so no placed cell changes its footprint
 if {$setup < 0} {
-  repair_timing -setup -sequence vt_swap -setup_margin 0
+  swap_thresholds 5
 }
 if {[info exists route_hold_by_pins] && $route_hold_by_pins} {
   buffer_hold_pins $eco_hold_margin_ps 3 $scan_hold_buffer $route_hold_setup_reserve_ps eco_hold
@@ -97,13 +131,14 @@ set_routing_layers -signal M2-${max_layer} -clock ${clock_min_layer}-${max_layer
 global_route -congestion_iterations $congestion_iterations \
   -congestion_report_file $reports/eco_congestion.rpt -verbose
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+write_db $build/eco_rerouted.odb
 read_extracted $build/eco_rerouted.spef
 report_stage "rerouted"
 
 # The new wires move setup by a few ps either way. Threshold swaps keep every footprint and pin,
 # so they need no routing.
 if {[sta::worst_slack -max] < 0} {
-  repair_timing -setup -sequence vt_swap -setup_margin 0
+  swap_thresholds 5
   report_stage "threshold swaps after rerouting"
 }
 write_stage_db $build/eco.odb

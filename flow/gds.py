@@ -23,6 +23,8 @@ KIT_WITHOUT_LAYOUT = {
 HARMLESS = [
     re.compile(r"^Warning: DEF UNITS does not match reader DBU \(DEF UNITS is 1000 .*reader DBU is set to 0\.00025\)"),
     re.compile(r"^Warning: No mapping for (layer '[^']*', )?purpose 'BLOCKAGE' - layer is ignored "),
+    # The router's patch of a few nm at the end of a wire is drawn joined to the wire it ends.
+    re.compile(r"^Warning: Joining path \(or parts of it\) because of short-edged begin or end segments "),
 ]
 
 
