@@ -24,8 +24,8 @@ proc read_extracted {path} {
   }
 }
 # Threshold swaps on the failing paths, from LVT to the SLVT cell of the same size, which has the
-# same footprint and pins. repair_timing's own vt_swap sequence also sized cells up, which moved
-# pins under the finished routing.
+# same footprint and pins, so the wires stay. repair_timing's own vt_swap sequence also sized cells
+# up, and on the tile's routed database it removed the wires of the 533 nets that it touched.
 proc swap_thresholds {rounds} {
   set block [ord::get_db_block]
   for {set round 0} {$round < $rounds && [sta::worst_slack -max] < 0} {incr round} {
