@@ -82,6 +82,16 @@ foreach inst [$block getInsts] {
 if {$setup < 0} {
   swap_thresholds 5
 }
+
+# Swaps alone keep every wire, so without hold misses the database needs no new routing.
+if {$hold >= 0} {
+  report_stage "threshold swaps"
+  write_stage_db $build/eco.odb
+  read_extracted $build/eco.spef
+  report_stage "eco"
+  report_checks -path_delay max -group_path_count 200 -format end -slack_max 0 > $reports/eco_setup_endpoints.rpt
+  exit
+}
 if {[info exists route_hold_by_pins] && $route_hold_by_pins} {
   buffer_hold_pins $eco_hold_margin_ps 3 $scan_hold_buffer $route_hold_setup_reserve_ps eco_hold
   buffer_hold_endpoints $eco_hold_margin_ps 2 $hold_buffer $hold_setup_reserve_ps 0 eco_hold_pin
