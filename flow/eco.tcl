@@ -85,6 +85,9 @@ if {$setup < 0} {
 
 # Swaps alone keep every wire, so without hold misses the database needs no new routing.
 if {$hold >= 0} {
+  foreach inst $placed {
+    $inst setPlacementStatus PLACED
+  }
   report_stage "threshold swaps"
   write_stage_db $build/eco.odb
   read_extracted $build/eco.spef
