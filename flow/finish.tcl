@@ -29,6 +29,8 @@ if {[info exists macro_lefs]} {
     lappend layouts [file rootname $lef].gds
   }
 }
+exec env ODB=$build/final.odb OUT=$build/final_patches.txt openroad -python -no_init -no_splash -exit \
+  $::env(FLOW_DIR)/wire_patches.py >@ stdout 2>@ stderr
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
 exec $python $::env(FLOW_DIR)/gds.py --def $build/final.def --top $design --tech $kit_dir/KLayout/asap7.lyt \
-  --lef {*}$lefs --gds {*}$layouts --out $build/final.gds >@ stdout 2>@ stderr
+  --lef {*}$lefs --gds {*}$layouts --patches $build/final_patches.txt --out $build/final.gds >@ stdout 2>@ stderr

@@ -23,7 +23,8 @@ KIT_WITHOUT_LAYOUT = {
 HARMLESS = [
     re.compile(r"^Warning: DEF UNITS does not match reader DBU \(DEF UNITS is 1000 .*reader DBU is set to 0\.00025\)"),
     re.compile(r"^Warning: No mapping for (layer '[^']*', )?purpose 'BLOCKAGE' - layer is ignored "),
-    # The router's patch of a few nm at the end of a wire is drawn joined to the wire it ends.
+    # The reader joins a router's piece of a few nm into the wire that it ends, and loses part of it,
+    # so the pieces come again from the database (--patches).
     re.compile(r"^Warning: Joining path \(or parts of it\) because of short-edged begin or end segments "),
 ]
 
@@ -162,6 +163,7 @@ def main(argv):
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cell and macro LEFs")
     parser.add_argument("--gds", nargs="+", required=True, help="the kit's cell GDS first, then the macros'")
     parser.add_argument("--out", dest="output", required=True)
+    parser.add_argument("--patches", help="wire pieces from the database that the DEF reader joins, drawn again")
     args = parser.parse_args(argv)
 
     for path in [args.def_file, args.tech, *args.lef]:
@@ -201,6 +203,17 @@ def main(argv):
             placed += instance.size()
     if placed != components:
         raise StreamError(f"{placed} cells placed in the layout, the DEF declares {components}")
+    # the wire pieces that the reader joined, as boxes on their layers
+    if args.patches is not None:
+        if not os.path.isfile(args.patches):
+            raise StreamError(f"{args.patches}: no such file")
+        layers = {info.name: index for index, info in zip(layout.layer_indexes(), layout.layer_infos()) if info.name}
+        with open(args.patches) as handle:
+            for number, line in enumerate(handle, 1):
+                fields = line.split()
+                if len(fields) != 5 or fields[0] not in layers:
+                    raise StreamError(f"{args.patches}:{number}: not a wire piece on a known layer: {line.strip()}")
+                top.shapes(layers[fields[0]]).insert(db.DBox(*(float(value) for value in fields[1:])))
     macros = [layout.cell(index) for index in top.each_child_cell() if index not in vias]
     for cell in macros:
         cell.clear()

@@ -31,6 +31,14 @@ gds-selftest:
 	  || { cat $(GDS_SELFTEST_DIR)/gds_case.log; echo "selftest gds_case: the stream failed a good input"; exit 1; }
 	@grep -F "top gds_case, 4 cells placed, 1 via cells" $(GDS_SELFTEST_DIR)/gds_case.log
 	@echo "selftest gds_case: passes as expected"
+	@$(GDS_STREAM) --def tests/cases/gds_case.def --top gds_case --lef $(GDS_TECH_LEF) $(GDS_CELL_LEFS) \
+	  --gds $(GDS_CELL_LAYOUTS) --patches tests/cases/gds_patches.txt --out $(GDS_SELFTEST_DIR)/gds_patches.gds \
+	  > $(GDS_SELFTEST_DIR)/gds_patches.log 2>&1 \
+	  || { cat $(GDS_SELFTEST_DIR)/gds_patches.log; echo "selftest gds_patches: the stream failed a good input"; exit 1; }
+	@echo "selftest gds_patches: passes as expected"
+	$(call gds_expect_failure,gds_patches_bad_layer,gds_patches_bad_layer.txt:2: not a wire piece on a known layer,\
+	  --def tests/cases/gds_case.def --top gds_case --lef $(GDS_TECH_LEF) $(GDS_CELL_LEFS) --gds $(GDS_CELL_LAYOUTS) \
+	  --patches tests/cases/gds_patches_bad_layer.txt)
 	$(call gds_expect_failure,gds_no_layout,1 cell(s) without layout: gds_block,\
 	  --def tests/cases/gds_no_layout.def --top gds_case --lef $(GDS_TECH_LEF) $(GDS_CELL_LEFS) tests/cases/gds_block.lef \
 	  --gds $(GDS_CELL_LAYOUTS))
