@@ -5,13 +5,15 @@ import odb
 
 
 # KLayout's DEF reader joins a wire piece no longer than its layer's width into the wire that it ends,
-# and loses part of it, so the stream-out draws these pieces again from the database.
+# and that wire loses its far extension, so the stream-out draws every wire of such a net again from
+# the database.
 def main():
     database = odb.dbDatabase.create()
     odb.read_db(database, os.environ["ODB"])
     block = database.getChip().getBlock()
     units = block.getDbUnitsPerMicron()
     lines = []
+    nets = 0
     for net in block.getNets():
         wire = net.getWire()
         if wire is None:
@@ -20,6 +22,8 @@ def main():
         paths.begin(wire)
         path = odb.dbWirePath()
         piece = odb.dbWirePathShape()
+        boxes = []
+        short = False
         while paths.getNextPath(path):
             while paths.getNextShape(piece):
                 shape = piece.shape
@@ -27,13 +31,17 @@ def main():
                     continue
                 box = shape.getBox()
                 layer = shape.getTechLayer()
+                boxes.append((layer.getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
                 sides = sorted((box.xMax() - box.xMin(), box.yMax() - box.yMin()))
                 if sides[0] < layer.getWidth() or sides[1] <= layer.getWidth():
-                    lines.append(f"{layer.getName()} {box.xMin() / units:.4f} {box.yMin() / units:.4f} "
-                                 f"{box.xMax() / units:.4f} {box.yMax() / units:.4f}")
+                    short = True
+        if short:
+            nets += 1
+            for name, *corners in boxes:
+                lines.append(name + "".join(f" {value / units:.4f}" for value in corners))
     with open(os.environ["OUT"], "w") as handle:
         handle.write("".join(line + "\n" for line in lines))
-    print(f"wire patches: {len(lines)} pieces no longer than their width")
+    print(f"wire patches: {len(lines)} wires of {nets} nets with a piece no longer than its width")
 
 
 main()
