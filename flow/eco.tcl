@@ -47,6 +47,7 @@ proc swap_thresholds {rounds} {
       set twin [[ord::get_db] findMaster [string range $master 0 end-1]SL]
       if {$twin ne "NULL"} {
         $inst swapMaster $twin
+        lappend ::swaps $name [$twin getName]
         incr count
       }
     }
@@ -57,6 +58,22 @@ proc swap_thresholds {rounds} {
   }
 }
 
+# Extraction drops the router's patches from the database, so the stage writes a database read
+# before any extraction, with the swaps made here.
+set swaps {}
+proc write_swapped {source target} {
+  set database [odb::dbDatabase_create]
+  odb::read_db $database $source
+  set block [[$database getChip] getBlock]
+  foreach {name master} $::swaps {
+    [$block findInst $name] swapMaster [$database findMaster $master]
+  }
+  odb::write_db $database $target.tmp
+  file rename -force $target.tmp $target
+  odb::dbDatabase_destroy $database
+  puts "eco: wrote $target from $source with [expr {[llength $::swaps] / 2}] threshold swaps"
+}
+
 define_process_corner -ext_model_index 0 X
 read_extracted $build/eco_routed.spef
 report_stage "routed"
@@ -65,7 +82,7 @@ set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 if {$setup >= 0 && $hold >= 0} {
   puts "eco: routed timing is met, the database passes unchanged"
-  write_stage_db $build/eco.odb
+  write_swapped $build/route.odb $build/eco.odb
   exit
 }
 
@@ -89,7 +106,7 @@ if {$hold >= 0} {
     $inst setPlacementStatus PLACED
   }
   report_stage "threshold swaps"
-  write_stage_db $build/eco.odb
+  write_swapped $build/route.odb $build/eco.odb
   read_extracted $build/eco.spef
   report_stage "eco"
   report_checks -path_delay max -group_path_count 200 -format end -slack_max 0 > $reports/eco_setup_endpoints.rpt
@@ -154,7 +171,7 @@ if {[sta::worst_slack -max] < 0} {
   swap_thresholds 5
   report_stage "threshold swaps after rerouting"
 }
-write_stage_db $build/eco.odb
+write_swapped $build/eco_rerouted.odb $build/eco.odb
 
 read_extracted $build/eco.spef
 report_stage "eco"
