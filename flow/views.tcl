@@ -9,17 +9,21 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $kit_dir/setRC.tcl
 
+# The abstract keeps the tile's own shapes as obstructions: with every layer bloated into one
+# obstruction the pins at the tile's edge lay inside it, and the top's router found no access. It
+# is written before extraction, which drops the router's patches.
+file mkdir $build/views
+if {$corner eq "SS"} {
+  write_abstract_lef $build/views/$design.lef
+}
+
 # extracted parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 
-file mkdir $build/views
 set view [string tolower ${design}_$corner]
 write_timing_model -library_name $view -cell_name $design $build/views/$view.lib
-# The abstract keeps the tile's own shapes as obstructions: with every layer bloated into one
-# obstruction the pins at the tile's edge lay inside it, and the top's router found no access.
 if {$corner eq "SS"} {
-  write_abstract_lef $build/views/$design.lef
   write_spef $build/views/$design.spef
   write_verilog $build/views/$design.v
 }
