@@ -8,10 +8,10 @@ vxu_lane,core_area_um2,5928.58
 vxu_lane,die_area_um2,6218.31
 vxu_lane,excepted_endpoints,1804
 vxu_lane,exceptions,3
-vxu_lane,hold_slack_ns,0.016382
+vxu_lane,hold_slack_ns,0.011777
 vxu_lane,period_ns,1.176
-vxu_lane,power_mw,8.59774
-vxu_lane,setup_slack_ns,-0.002852
+vxu_lane,power_mw,8.60778
+vxu_lane,setup_slack_ns,0.007138
 vxu_lane,synth_cells,26401
 vxu_lane,timed_endpoints,5830
 vxu_lane,wire_length_um,156061
