@@ -102,3 +102,59 @@ each LVT cell of a failing path for the SLVT cell of the same size with
 ``swapMaster``, which keeps every wire (checked on one net's DEF before and
 after). The tile's ECO was run again from its routed database with that
 change.
+
+The ECO database was then written from the one that the ECO saves right after
+routing, because ``extract_parasitics`` drops the router's patches from the
+database in memory, and the first sign-off of the new tile found their absence
+(6,777 M2 minimum-area and 1,586 M3 corner-spacing violations, and 16,827 V1
+enclosures in the DRC deck). The 163 swaps that the ECO recorded were applied
+to that database, as the ECO now does itself, and the tile's abstract is also
+written before extraction. The stream-out lost 6 nm of M2 on each of two wires
+where the router had left a piece of 9 and 12 nm, which KLayout's DEF reader
+joins into the wire it ends; the stream-out now draws every wire of such a net
+again from the database (15 wires of 4 nets here).
+
+The tile's whole ``signoff run`` then ended SIGNOFF PASS with 26 checks (runs/signoff.csv)::
+
+  setup/func/SS   +7.1 ps   op_alu_valid to alu_valid_r
+  hold/func/FF   +13.7 ps   reset_n to mac_run_w
+  hold/shift/FF  +11.8 ps
+  port_skew/func/SS  8.2 ps (at most 58.8)    clock skew 23.8 ps, latency 248.9 ps at SS
+  ir drop/VDD  0.21% (at most 0.5)            power 8.6 mW, DRC 0 (11,309 stock-rule markers)
+
+The project's checks on the same database: the scan flush passes (4 chains of
+451 flops, 579 shift cycles), the SLVT share is 2.2% (624 of 28,598 cells)
+and the floorplan check passes at 56.3% of the core in cells.
+
+The top on the finished tile
+----------------------------
+
+The top ran with 10 threads on the tile's final views. The view now gives a
+tile insertion of 183.5 ps at SS and 109.9 ps at FF, where the tile's own
+sign-off measures a mean latency of 248.9 ps at SS with a driver on its clock
+pin.
+
+  stage                                   setup (ps)  hold (ps)  cells
+  clock tree (237 delay buffers)              -750.5     -923.5  35,187
+  constraints read again after the tree        -13.0     -112.7  35,187
+  after repair (2,577 HB4 for hold, 362
+  on paths across the tiles' edges)             +2.7       +8.4  39,977
+  global route                                 -42.6      -49.3  39,977
+  after repair (346 delay cells for hold)      -11.1      -15.9  40,356
+  setup repair again                           +11.9      -15.9  40,358
+  hold again (84 delay cells)                  +11.9       +9.8  40,442
+
+Global routing found no overflow at the tile's adjustments with clock nets on
+M4 and up. The stages took 21 s (floorplan), 195 s (global placement), 107 s
+(placement) and 844 s (clock tree). Detailed routing's first iteration took
+37.5 minutes and ended with 10,839 markers, most of them end-of-line keep-outs
+and shorts on M2::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  Short                0    681     23    134      8    480     17     71     23    257      7      3
+  eolKeepOut           0   3063      0    273      0    583      0     27      0     12      0      0
+  Recheck              7   1498      0    871      0    344      0    131      0     67      0      5
+
+The second iteration had reached 30% with 7,854 markers after 13 minutes when
+this pass was written, and the routing had not ended when it closed, so the
+top has no ECO, GDS or sign-off run yet.

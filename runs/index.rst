@@ -253,3 +253,47 @@ figure that the stage does not measure.
      - 0
      - 104,686.1
      - runs/2026-12-20-top-backend.rst
+   * - 2026-12-20 lane 10
+     - vxu_lane
+     - detailed route (rebuilt from synthesis)
+     - +6.1 (extracted)
+     - 0
+     - +2.9
+     - -17.1
+     - 0
+     - 0
+     - 3,373.0
+     - runs/2026-12-20-top-closure.rst
+   * - 2026-12-20 lane 10 ECO
+     - vxu_lane
+     - sign-off (PASS)
+     - +7.1 (sign-off, func SS)
+     - 0
+     - n/a
+     - +11.8
+     - 0
+     - 0
+     - 3,339.7
+     - runs/2026-12-20-top-closure.rst, runs/signoff.csv
+   * - 2026-12-20 top 13
+     - vxu
+     - global route after repair, on a view of the tile's tree (estimate)
+     - +11.0 (GR)
+     - 0
+     - +11.0
+     - +10.1 (GR)
+     - n/m
+     - 0
+     - 104,540.5
+     - runs/2026-12-20-top-closure.rst
+   * - 2026-12-20 top 14
+     - vxu
+     - detailed route, second iteration (not finished in this pass)
+     - +2.7 (clock tree)
+     - 0
+     - +11.9
+     - +9.8 (GR)
+     - 10,839 router markers after the first iteration
+     - 0
+     - 104,542.0
+     - runs/2026-12-20-top-closure.rst

@@ -12,13 +12,13 @@ on its own clock. There are no SRAM macros.
 ![Routed lane tile](runs/vxu_lane_final.png)
 
 The routed lane tile, 58.8 x 105.8 um: the register slice in green, the ALU,
-MAC and pipeline around it (tile sign-off run of 2026-12-20).
+MAC and pipeline around it (tile sign-off run of 2026-12-20, lane 10 ECO in
+runs/index.rst).
 
-**The design is not signed off.** The tile is routed and its whole
-`signoff run` ends SIGNOFF OPEN, with one input register 2.9 ps short of
-setup at SS. The top is placed with its clock structure and globally routed;
-its detailed routing did not end in this pass, and its sign-off is open, as
-listed in the status below.
+**The design is not signed off.** The tile's whole `signoff run` ends
+SIGNOFF PASS. The top is placed on a 6:1 die with its clock structure and
+globally routed without overflow, but its detailed routing did not end in this
+pass, so it has no GDS and no sign-off run, as listed in the status below.
 
 ## Targets and measured results
 
@@ -27,16 +27,16 @@ listed in the status below.
 | Lanes | 16, or 12 if synthesis comes in over | 16: 26,401 cells a tile and 23,606 at the top after synthesis | `signoff run` on the tile, `make top-synth` |
 | Sustained ALU operations a cycle | 1.0 | 1.000 | `signoff run`, bench `+test=workload` |
 | int8 MACs a cycle | 64 (4 a lane) | 64.000 | `signoff run`, bench `+test=workload` |
-| Core clock, tile | 1,176 ps at SS, 5% OCV, 35 ps uncertainty | setup -2.9 ps at SS (one input register), +62.5 ps at FF; hold +16.4 ps | tile sign-off run, runs/2026-12-20-lane-backend.rst |
-| Core clock, top | as above, and 2,500 ps on `fclk` | +2.6 ps after the clock tree with placement parasitics, +2.5 ps at global route after repair; not detail-routed yet | runs/2026-12-20-top-backend.rst |
-| Hold at SS and FF | 8 ps uncertainty | tile +21.0 ps at SS, +16.4 ps at FF (shift), +17.5 ps at FF (func); top +7.3 ps after the clock tree, -30.4 ps at global route | tile sign-off run; runs/2026-12-20-top-backend.rst |
-| Core clock skew across all tiles and the top | 100 ps | tile alone 23.8 ps; flat 97.4 ps at SS and 83.7 ps at FF over 33,491 registers, the top's own spread being 97.4 ps (an estimate: the top's clock-tree database with placement parasitics, the routed tiles with their extracted ones) | tile sign-off run; `make check-skew` on those inputs, runs/2026-12-20-top-backend.rst |
+| Core clock, tile | 1,176 ps at SS, 5% OCV, 35 ps uncertainty | setup +7.1 ps at SS, +64.5 ps at FF | tile sign-off run (lane 10 ECO), runs/2026-12-20-top-closure.rst |
+| Core clock, top | as above, and 2,500 ps on `fclk` | +2.7 ps after the clock tree with placement parasitics, +11.9 ps at global route after repair; not detail-routed yet | top 14, runs/2026-12-20-top-closure.rst |
+| Hold at SS and FF | 8 ps uncertainty | tile +21.0 ps at SS, +13.7 ps at FF (func), +11.8 ps at FF (shift); top +8.4 ps after the clock tree, +9.8 ps at global route after repair | tile sign-off run; top 14 |
+| Core clock skew across all tiles and the top | 100 ps | tile alone 23.8 ps; across both levels see the status below | tile sign-off run |
 | Static IR drop | 3% a rail: 0.5% tile, 2.5% top | tile 0.21%; top not measured yet | tile sign-off run |
-| SLVT share | at most 25% | tile 1.6%; top and whole not measured on the routed top yet | `scripts/check_slvt.py` on the final databases |
-| Tile starting utilization | 52% | 52% set; 56.3% of the core in cells after routing | `scripts/check_floorplan.py` on the tile's final database |
+| SLVT share | at most 25% | tile 2.2% (624 of 28,598 cells); top and whole not measured on a routed top yet | `scripts/check_slvt.py` on the tile's final database (lane 10 ECO) |
+| Tile starting utilization | 52% | 52% set; 56.3% of the core in cells after routing | `scripts/check_floorplan.py` on the tile's final database (lane 10 ECO) |
 | Tile cells | about 24,000 | 26,401 after synthesis, 28,598 placed | tile sign-off run |
-| Top cells, tiles excluded | about 17,000 | 23,606 after synthesis, 41,922 after the clock tree with 8,290 hold buffers | `make top-synth`, runs/2026-12-20-top-backend.rst |
-| Outline | 6:1 strip | 1,021.7 x 148.0 um (6.91:1), not met: the tile's cell area is 17% over the estimate at the required 52%, and the north band grew to 18.9 um to route | top run 10, runs/2026-12-20-top-congestion.rst |
+| Top cells, tiles excluded | about 17,000 | 23,606 after synthesis, 40,442 at global route with 2,577 delay cells for hold at the clock tree | `make top-synth`, top 14 |
+| Outline | 6:1 strip | 1,021.7 x 170.4 um (5.997:1): both bands raised until the die is 6:1 | top 14, runs/2026-12-20-top-closure.rst |
 | Register-file ports | worst slack on each of 5 read and 3 write ports positive in every tile | setup at least +220.8 ps at SS and hold at least +31.0 ps at FF in all 16 tiles; slice 1,926.3 um2 of cells (an estimate with the top unrouted) | `make check-regfile`, runs/2026-12-20-top-backend.rst |
 | Cross-level paths | the plan's budget table | setup met on every row at SS; hold missed at FF by up to 42.4 ps on the rows that top registers launch (an estimate with the top unrouted) | `make check-flat-timing`, runs/2026-12-20-top-backend.rst |
 | Tile power | | 8.6 mW on the bench workload | tile sign-off run |
@@ -98,39 +98,39 @@ Closed:
   lanes, self-checking bench (12 runs, all passing), mutants of both levels,
   100% line and branch coverage, which CI now runs.
 - Constraints by level and mode, sign-off configuration, CI.
-- The tile from synthesis to GDS: scan chains stitched by location, its own
-  clock tree, routing, an ECO for hold, fill, GDS and the timing views at SS,
-  TT and FF, each written in a session of its own.
+- The tile from synthesis to GDS and SIGNOFF PASS: scan chains stitched by
+  location, its own clock tree, routing, an ECO for hold with threshold swaps
+  that keep every wire, fill, GDS and the timing views at SS, TT and FF, each
+  written in a session of its own. The scan flush, SLVT and floorplan checks
+  pass on its final database.
+- The top's floorplan at 6:1, its designed clock structure, hold repair with
+  the kit's delay cells and its global routing without overflow at the tile's
+  layer adjustments (runs/2026-12-20-top-closure.rst).
 - The project's own checks: scan flush, four-state reset, SLVT share,
   floorplan and chains, flat timing, flat skew and the register-file table,
   each with a self-test on bad inputs.
 
 Open, each also listed in `signoff/pending` where sign-off judges it:
-- The tile's sign-off is OPEN: `alu_code_r[0]` misses setup at SS by 2.9 ps
-  after the ECO's rerouting. The ECO stage does not yet follow its rerouting
-  with threshold swaps, which keep every wire.
-- The top is placed with its designed clock structure and globally routed
-  without overflow, but only at a layer adjustment of 0.1. Detailed routing
-  went from 18,853 markers after its first iteration to 126 after its eighth,
-  most on M2 round the centre column, and was still running when this pass
-  closed. Its routing, ECO, finish, GDS and whole `signoff run` did not
-  end in this pass, so the flat timing, flat skew and register-file scripts
-  have not run on two finished levels either. The density round the centre
-  column after the tree's 8,290 hold buffers is the cause to work on
-  (runs/2026-12-20-top-backend.rst).
-- The top's clock buffers shared their names with their output nets, which
-  makes a parasitics file ambiguous; `flow/vxu/clock.tcl` now names them apart.
-- At the top, hold repair with global-route parasitics was too slow, so only
-  scan inputs are buffered for hold at global route. The ECO stage has not run
-  on the top.
-- The 6:1 outline (6.91:1 measured, see above).
+- The top is not detail-routed. Its first routing iteration on the 6:1 die
+  ended with 10,839 markers after 37.5 minutes with 10 threads, and the
+  second iteration was still running when this pass closed, so the top has
+  no ECO, GDS or sign-off run, and the flat timing, flat skew and
+  register-file scripts have not run on two finished levels.
+- Flat timing and skew across both levels rest on the top's clock-tree
+  database with placement parasitics (an estimate, see below).
+- The tile's view gives every output one clock-to-output arc, its slowest,
+  which the top also times hold with. The top repairs paths from a tile to
+  60 ps of hold slack on the view, and paths into a tile to 20 ps, from the
+  margins that flat timing showed; only flat timing checks the result.
 - The register slice is not held in four byte columns: one region per byte
   stopped global placement (GPL-0301).
-- The build stamps of this session's runs predate the last edits of the
-  constraints (their `func` and `shift` branches only) and of the ECO and
-  routing scripts, so the next `make` rebuilds both levels from the floorplan.
-  The top's routing, ECO and finish stages ran from `build/` with the
-  Makefile's commands while the stamps of the earlier stages were stale.
+- Cell counts are over the estimates at both levels (see above).
+- The build stamps of the tile's clock-tree, routing and ECO stages predate
+  later edits of the shared flow scripts, so the next `make` rebuilds the tile
+  from its clock tree. The tile's ECO and the top's stages in this pass ran
+  with the Makefile's commands. The tile's ECO database was written once from
+  the database that the ECO saved before extraction, with the 163 threshold
+  swaps that its own run recorded, which the ECO script now does itself.
 
 Mutant survivors (`signoff run --only bench,mutants` at both levels,
 2026-12-20). On the top, 48 of 50 are caught, against 45 before the bench
