@@ -12,9 +12,11 @@ set hold_buffer BUFx2_ASAP7_75t_L
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set scan_hold_buffer HB4xp67_ASAP7_75t_L
 # A flat run on the clock-tree database, where the top had repaired hold to 10 ps on the tiles'
-# views, missed by up to 44.4 ps at SS on paths from the tiles' gather outputs, and by up to
-# 4.6 ps at FF on paths into the tiles. Margins for paths from and to a tile, in that order.
-set tile_hold_margins_ps {60 20}
+# views, missed by up to 44.4 ps at SS on paths from the tiles' gather outputs. With 60 ps there
+# those paths kept 54.7 ps, but paths into the tiles at 20 ps missed by up to 42.8 ps at FF, since
+# the tile's registers are clocked later than its view's insertion. Margins for paths from and to
+# a tile, in that order.
+set tile_hold_margins_ps {60 65}
 set tile_hold_buffer HB4xp67_ASAP7_75t_L
 set hold_setup_reserve_ps 25
 
