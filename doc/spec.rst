@@ -651,8 +651,11 @@ ask about 90 ps of every input from the unit's pins. The tile's view gives each
 output a single clock-to-output arc, its slowest, which the top also uses for
 hold, so the top reads too much hold slack where a tile output also has a
 shorter path. Paths that a tile launches are therefore repaired to 60 ps of
-hold slack on the view, and paths that a tile captures to 20 ps, from the
-margins that flat timing showed (runs/2026-12-20-top-closure.rst).
+hold slack on the view. Paths that a tile captures are repaired to 65 ps,
+because the tile's registers are clocked later than the insertion that its
+view gives (183.5 ps at SS, against a mean latency of 248.9 ps in the tile's
+sign-off run). Both margins come from flat timing
+(runs/2026-12-20-top-closure.rst).
 
 Resets
 ------

@@ -158,3 +158,32 @@ and shorts on M2::
 The second iteration had reached 30% with 7,854 markers after 13 minutes when
 this pass was written, and the routing had not ended when it closed, so the
 top has no ECO, GDS or sign-off run yet.
+
+Flat timing on the clock-tree database
+--------------------------------------
+
+``make check-flat-timing`` with the top's clock-tree database (placement
+parasitics, an estimate) and the finished tile's netlist with the tile
+sign-off run's extracted parasitics::
+
+  path                 launch capture  setup SS (ps)  hold SS (ps)  hold FF (ps)
+  operation broadcast  top    tile            359.8          40.1         -37.3
+  byte-active mask     top    tile            457.0          -7.5         -36.5
+  compare bits         tile   top             295.2         127.3          94.9
+  fault flags          tile   top             349.8          54.7          66.6
+  gather               tile   top             436.3          60.1          66.5
+  scatter              top    tile            329.8          11.1         -38.4
+  lane enable          top    tile            424.9          65.1          -1.9
+  load-write controls  top    tile            377.6         -19.4         -42.8
+  core reset           top    tile            874.4          30.3         -11.2
+
+The 60 ps margin on paths from the tiles holds them at 54.7 ps or more. Paths
+into the tiles, repaired to 20 ps on the view, miss by up to 42.8 ps at FF
+(374 endpoints), because the tile's registers are clocked later than the
+view's insertion that the top's tree is balanced to (183.5 ps at SS on the
+view, 248.9 ps of mean latency in the tile's sign-off run). The margin for
+paths into a tile is now 65 ps; that setting has not run yet. Balancing the
+tree to the tile's real insertion is the better cure and is still open. The
+one setup miss at SS (-27.0 ps, ``iss_valid`` to a clock gate of the skid
+buffer) is a port path, which the flat run times against the mean arrival of
+all 33,000 registers instead of the top's own.

@@ -38,7 +38,7 @@ pass, so it has no GDS and no sign-off run, as listed in the status below.
 | Top cells, tiles excluded | about 17,000 | 23,606 after synthesis, 40,442 at global route with 2,577 delay cells for hold at the clock tree | `make top-synth`, top 14 |
 | Outline | 6:1 strip | 1,021.7 x 170.4 um (5.997:1): both bands raised until the die is 6:1 | top 14, runs/2026-12-20-top-closure.rst |
 | Register-file ports | worst slack on each of 5 read and 3 write ports positive in every tile | setup at least +220.8 ps at SS and hold at least +31.0 ps at FF in all 16 tiles; slice 1,926.3 um2 of cells (an estimate with the top unrouted) | `make check-regfile`, runs/2026-12-20-top-backend.rst |
-| Cross-level paths | the plan's budget table | setup met on every row at SS; hold missed at FF by up to 42.4 ps on the rows that top registers launch (an estimate with the top unrouted) | `make check-flat-timing`, runs/2026-12-20-top-backend.rst |
+| Cross-level paths | the plan's budget table | setup met on every row at SS (at least +295.2 ps); rows that tiles launch hold at least +54.7 ps; rows that top registers launch miss hold by up to 19.4 ps at SS and 42.8 ps at FF (an estimate on the top's clock-tree database, before the 65 ps margin for them) | `make check-flat-timing`, runs/2026-12-20-top-closure.rst |
 | Tile power | | 8.6 mW on the bench workload | tile sign-off run |
 | DRC and LVS | no class of error beyond a stock block's | tile clean (0 violations, 11,309 markers in stock-block rules); top not measured yet | tile sign-off run |
 
@@ -119,9 +119,12 @@ Open, each also listed in `signoff/pending` where sign-off judges it:
 - Flat timing and skew across both levels rest on the top's clock-tree
   database with placement parasitics (an estimate, see below).
 - The tile's view gives every output one clock-to-output arc, its slowest,
-  which the top also times hold with. The top repairs paths from a tile to
-  60 ps of hold slack on the view, and paths into a tile to 20 ps, from the
-  margins that flat timing showed; only flat timing checks the result.
+  which the top also times hold with, and an insertion of 183.5 ps at SS where
+  the tile's sign-off measures 248.9 ps. The top repairs paths from a tile to
+  60 ps of hold slack on the view, which held them at +54.7 ps in flat
+  timing. Paths into a tile, repaired to 20 ps, missed by up to 42.8 ps at FF;
+  their margin is now 65 ps, which has not run yet. Balancing the top's tree
+  to the tile's real insertion is the better cure and is not done.
 - The register slice is not held in four byte columns: one region per byte
   stopped global placement (GPL-0301).
 - Cell counts are over the estimates at both levels (see above).
