@@ -155,9 +155,8 @@ and shorts on M2::
   eolKeepOut           0   3063      0    273      0    583      0     27      0     12      0      0
   Recheck              7   1498      0    871      0    344      0    131      0     67      0      5
 
-The second iteration had reached 30% with 7,854 markers after 13 minutes when
-this pass was written, and the routing had not ended when it closed, so the
-top has no ECO, GDS or sign-off run yet.
+The second iteration took 43 minutes and left 1,687 markers. The third was
+running when this pass closed, so the top has no ECO, GDS or sign-off run yet.
 
 Flat timing on the clock-tree database
 --------------------------------------
@@ -187,3 +186,13 @@ tree to the tile's real insertion is the better cure and is still open. The
 one setup miss at SS (-27.0 ps, ``iss_valid`` to a clock gate of the skid
 buffer) is a port path, which the flat run times against the mean arrival of
 all 33,000 registers instead of the top's own.
+
+``make check-skew`` on the same inputs measured the flat skew::
+
+  corner  all registers  top's own  tiles          port registers
+  SS      88.7 ps        59.5 ps    23.8 ps each   67.0 ps
+  FF      90.1 ps        84.7 ps    23.8 ps each   77.9 ps
+
+The tiles' registers lie 903 to 932 ps from the ``clk`` pin at SS, later than
+the top's (843 to 903 ps), by about the difference between the view's
+insertion and the tile's real one.

@@ -30,7 +30,7 @@ pass, so it has no GDS and no sign-off run, as listed in the status below.
 | Core clock, tile | 1,176 ps at SS, 5% OCV, 35 ps uncertainty | setup +7.1 ps at SS, +64.5 ps at FF | tile sign-off run (lane 10 ECO), runs/2026-12-20-top-closure.rst |
 | Core clock, top | as above, and 2,500 ps on `fclk` | +2.7 ps after the clock tree with placement parasitics, +11.9 ps at global route after repair; not detail-routed yet | top 14, runs/2026-12-20-top-closure.rst |
 | Hold at SS and FF | 8 ps uncertainty | tile +21.0 ps at SS, +13.7 ps at FF (func), +11.8 ps at FF (shift); top +8.4 ps after the clock tree, +9.8 ps at global route after repair | tile sign-off run; top 14 |
-| Core clock skew across all tiles and the top | 100 ps | tile alone 23.8 ps; across both levels see the status below | tile sign-off run |
+| Core clock skew across all tiles and the top | 100 ps | tile alone 23.8 ps; flat 88.7 ps at SS and 90.1 ps at FF over 33,491 registers, the top's own spread being 59.5 ps and 84.7 ps (an estimate: the top's clock-tree database with placement parasitics, the finished tile with its extracted ones) | tile sign-off run; `make check-skew` on those inputs, runs/2026-12-20-top-closure.rst |
 | Static IR drop | 3% a rail: 0.5% tile, 2.5% top | tile 0.21%; top not measured yet | tile sign-off run |
 | SLVT share | at most 25% | tile 2.2% (624 of 28,598 cells); top and whole not measured on a routed top yet | `scripts/check_slvt.py` on the tile's final database (lane 10 ECO) |
 | Tile starting utilization | 52% | 52% set; 56.3% of the core in cells after routing | `scripts/check_floorplan.py` on the tile's final database (lane 10 ECO) |
@@ -111,13 +111,13 @@ Closed:
   each with a self-test on bad inputs.
 
 Open, each also listed in `signoff/pending` where sign-off judges it:
-- The top is not detail-routed. Its first routing iteration on the 6:1 die
-  ended with 10,839 markers after 37.5 minutes with 10 threads, and the
-  second iteration was still running when this pass closed, so the top has
-  no ECO, GDS or sign-off run, and the flat timing, flat skew and
-  register-file scripts have not run on two finished levels.
+- The top is not detail-routed. On the 6:1 die its routing iterations ended
+  with 10,839 and then 1,687 markers (37.5 and 43 minutes with 10 threads),
+  and the third was still running when this pass closed, so the top has no
+  ECO, GDS or sign-off run, and the flat timing, flat skew and register-file
+  scripts have not run on two finished levels.
 - Flat timing and skew across both levels rest on the top's clock-tree
-  database with placement parasitics (an estimate, see below).
+  database with placement parasitics, so they are estimates.
 - The tile's view gives every output one clock-to-output arc, its slowest,
   which the top also times hold with, and an insertion of 183.5 ps at SS where
   the tile's sign-off measures 248.9 ps. The top repairs paths from a tile to
