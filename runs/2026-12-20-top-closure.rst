@@ -191,7 +191,7 @@ all 33,000 registers instead of the top's own.
 
   corner  all registers  top's own  tiles          port registers
   SS      88.7 ps        59.5 ps    23.8 ps each   67.0 ps
-  FF      90.1 ps        84.7 ps    23.8 ps each   77.9 ps
+  FF      90.1 ps        84.7 ps    15.4 ps each   77.9 ps
 
 The tiles' registers lie 903 to 932 ps from the ``clk`` pin at SS, later than
 the top's (843 to 903 ps), by about the difference between the view's
