@@ -196,3 +196,8 @@ all 33,000 registers instead of the top's own.
 The tiles' registers lie 903 to 932 ps from the ``clk`` pin at SS, later than
 the top's (843 to 903 ps), by about the difference between the view's
 insertion and the tile's real one.
+
+``make check-regfile`` on the same inputs found every port of every tile
+positive, as in the first pass: setup at least +220.8 ps at SS (MAC a) and
+hold at least +31.0 ps at FF (load write), with 1,926.3 um2 of cells in the
+register slice.

@@ -37,7 +37,7 @@ pass, so it has no GDS and no sign-off run, as listed in the status below.
 | Tile cells | about 24,000 | 26,401 after synthesis, 28,598 placed | tile sign-off run |
 | Top cells, tiles excluded | about 17,000 | 23,606 after synthesis, 40,442 at global route with 2,577 delay cells for hold at the clock tree | `make top-synth`, top 14 |
 | Outline | 6:1 strip | 1,021.7 x 170.4 um (5.997:1): both bands raised until the die is 6:1 | top 14, runs/2026-12-20-top-closure.rst |
-| Register-file ports | worst slack on each of 5 read and 3 write ports positive in every tile | setup at least +220.8 ps at SS and hold at least +31.0 ps at FF in all 16 tiles; slice 1,926.3 um2 of cells (an estimate with the top unrouted) | `make check-regfile`, runs/2026-12-20-top-backend.rst |
+| Register-file ports | worst slack on each of 5 read and 3 write ports positive in every tile | setup at least +220.8 ps at SS and hold at least +31.0 ps at FF in all 16 tiles; slice 1,926.3 um2 of cells (an estimate on the top's clock-tree database with the finished tile) | `make check-regfile`, runs/2026-12-20-top-closure.rst |
 | Cross-level paths | the plan's budget table | setup met on every row at SS (at least +295.2 ps); rows that tiles launch hold at least +54.7 ps; rows that top registers launch miss hold by up to 19.4 ps at SS and 42.8 ps at FF (an estimate on the top's clock-tree database, before the 65 ps margin for them) | `make check-flat-timing`, runs/2026-12-20-top-closure.rst |
 | Tile power | | 8.6 mW on the bench workload | tile sign-off run |
 | DRC and LVS | no class of error beyond a stock block's | tile clean (0 violations, 11,309 markers in stock-block rules); top not measured yet | tile sign-off run |
