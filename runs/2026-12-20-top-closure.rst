@@ -155,8 +155,24 @@ and shorts on M2::
   eolKeepOut           0   3063      0    273      0    583      0     27      0     12      0      0
   Recheck              7   1498      0    871      0    344      0    131      0     67      0      5
 
-The second iteration took 43 minutes and left 1,687 markers. The third was
-running when this pass closed, so the top has no ECO, GDS or sign-off run yet.
+The second iteration took 43 minutes and left 1,687 markers, and the next
+ones 1,129, 32 and 9. The last 9 stayed through all 64 iterations, and the
+stage ended after 117 minutes with them. All lie on M5 at x = 655 um in the
+channel beside tile 10, where the top's VDD strap meets the wires from the
+tile's scan outputs to their lockup latches::
+
+  violation type: Short
+    srcs: net:VDD net:lane_scan_out\[42\]
+    bbox = (654.9600, 38.0050) - (654.9840, 38.1050) on Layer M5
+  violation type: Metal Spacing
+    srcs: net:VDD net:scan_lockup_8_1_out
+    bbox = (655.0320, 35.3170) - (655.0560, 35.4170) on Layer M5
+
+The ECO does not repair router markers, so the next run has to keep the scan
+outputs' wires off that strap, for example by placing the lockup latches on
+the pin's side of the channel or moving the tile's scan pins clear of the
+channel straps. The ECO, finish and sign-off stages of the top did not run to
+the end in this pass.
 
 Flat timing on the clock-tree database
 --------------------------------------

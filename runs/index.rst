@@ -288,12 +288,12 @@ figure that the stage does not measure.
      - runs/2026-12-20-top-closure.rst
    * - 2026-12-20 top 14
      - vxu
-     - detailed route, third iteration (not finished in this pass)
+     - detailed route, 64 iterations
      - +2.7 (clock tree)
      - 0
      - +11.9
      - +9.8 (GR)
-     - 10,839 and then 1,687 router markers after the first two iterations
+     - 9 router markers (M5 at the channel beside tile 10)
      - 0
      - 104,542.0
      - runs/2026-12-20-top-closure.rst

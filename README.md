@@ -17,8 +17,9 @@ runs/index.rst).
 
 **The design is not signed off.** The tile's whole `signoff run` ends
 SIGNOFF PASS. The top is placed on a 6:1 die with its clock structure and
-globally routed without overflow, but its detailed routing did not end in this
-pass, so it has no GDS and no sign-off run, as listed in the status below.
+globally routed without overflow; its detailed routing ended with 9 markers,
+and it has no GDS and no sign-off run from this pass, as listed in the status
+below.
 
 ## Targets and measured results
 
@@ -111,11 +112,13 @@ Closed:
   each with a self-test on bad inputs.
 
 Open, each also listed in `signoff/pending` where sign-off judges it:
-- The top is not detail-routed. On the 6:1 die its routing iterations ended
-  with 10,839 and then 1,687 markers (37.5 and 43 minutes with 10 threads),
-  and the third was still running when this pass closed, so the top has no
-  ECO, GDS or sign-off run, and the flat timing, flat skew and register-file
-  scripts have not run on two finished levels.
+- The top's detailed routing on the 6:1 die went from 10,839 markers after
+  its first iteration to 9 after its fifth and ended there after 64
+  iterations (117 minutes with 10 threads). All 9 are shorts and spacing on
+  M5 where the VDD strap in the channel beside tile 10 meets the wires from
+  the tile's scan outputs to their lockup latches. The top has no ECO, GDS or
+  sign-off run from this pass, and the flat timing, flat skew and
+  register-file scripts have not run on two finished levels.
 - Flat timing and skew across both levels rest on the top's clock-tree
   database with placement parasitics, so they are estimates.
 - The tile's view gives every output one clock-to-output arc, its slowest,
