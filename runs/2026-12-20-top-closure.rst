@@ -168,6 +168,15 @@ tile's scan outputs to their lockup latches::
     srcs: net:VDD net:scan_lockup_8_1_out
     bbox = (655.0320, 35.3170) - (655.0560, 35.4170) on Layer M5
 
+With parasitics extracted from this routing, the top read -76.6 ps of setup
+and -42.3 ps of hold (``flow/route_report.tcl``). The worst setup paths run
+from the held register index of the AHB-Lite crossing (``u_handshake.held_index``)
+to the compare registers of the predicate unit, under the crossing's
+one-period bound; the worst hold paths run from the load-write registers of
+the load control into tile 12, the paths into a tile that flat timing had
+already shown short. The ECO, which would repair both and route the top again
+(about two hours at this size), was stopped at this stop.
+
 The ECO does not repair router markers, so the next run has to keep the scan
 outputs' wires off that strap, for example by placing the lockup latches on
 the pin's side of the channel or moving the tile's scan pins clear of the

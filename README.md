@@ -116,9 +116,12 @@ Open, each also listed in `signoff/pending` where sign-off judges it:
   its first iteration to 9 after its fifth and ended there after 64
   iterations (117 minutes with 10 threads). All 9 are shorts and spacing on
   M5 where the VDD strap in the channel beside tile 10 meets the wires from
-  the tile's scan outputs to their lockup latches. The top has no ECO, GDS or
-  sign-off run from this pass, and the flat timing, flat skew and
-  register-file scripts have not run on two finished levels.
+  the tile's scan outputs to their lockup latches. With extracted parasitics
+  the routed top reads -76.6 ps of setup (the AHB-Lite crossing's held index
+  to the compare registers, under its one-period bound) and -42.3 ps of hold
+  (load-write registers into tile 12). The top has no ECO, GDS or sign-off run
+  from this pass, and the flat timing, flat skew and register-file scripts
+  have not run on two finished levels.
 - Flat timing and skew across both levels rest on the top's clock-tree
   database with placement parasitics, so they are estimates.
 - The tile's view gives every output one clock-to-output arc, its slowest,
