@@ -29,8 +29,8 @@ below.
 | Sustained ALU operations a cycle | 1.0 | 1.000 | `signoff run`, bench `+test=workload` |
 | int8 MACs a cycle | 64 (4 a lane) | 64.000 | `signoff run`, bench `+test=workload` |
 | Core clock, tile | 1,176 ps at SS, 5% OCV, 35 ps uncertainty | setup +7.1 ps at SS, +64.5 ps at FF | tile sign-off run (lane 10 ECO), runs/2026-12-20-top-closure.rst |
-| Core clock, top | as above, and 2,500 ps on `fclk` | +2.7 ps after the clock tree with placement parasitics, +11.9 ps at global route after repair; not detail-routed yet | top 14, runs/2026-12-20-top-closure.rst |
-| Hold at SS and FF | 8 ps uncertainty | tile +21.0 ps at SS, +13.7 ps at FF (func), +11.8 ps at FF (shift); top +8.4 ps after the clock tree, +9.8 ps at global route after repair | tile sign-off run; top 14 |
+| Core clock, top | as above, and 2,500 ps on `fclk` | +2.7 ps after the clock tree with placement parasitics, +11.9 ps at global route after repair, -76.6 ps with parasitics extracted from the detailed routing (no ECO yet) | top 14, runs/2026-12-20-top-closure.rst |
+| Hold at SS and FF | 8 ps uncertainty | tile +21.0 ps at SS, +13.7 ps at FF (func), +11.8 ps at FF (shift); top +8.4 ps after the clock tree, +9.8 ps at global route after repair, -42.3 ps routed (no ECO yet) | tile sign-off run; top 14 |
 | Core clock skew across all tiles and the top | 100 ps | tile alone 23.8 ps; flat 88.7 ps at SS and 90.1 ps at FF over 33,491 registers, the top's own spread being 59.5 ps and 84.7 ps (an estimate: the top's clock-tree database with placement parasitics, the finished tile with its extracted ones) | tile sign-off run; `make check-skew` on those inputs, runs/2026-12-20-top-closure.rst |
 | Static IR drop | 3% a rail: 0.5% tile, 2.5% top | tile 0.21%; top not measured yet | tile sign-off run |
 | SLVT share | at most 25% | tile 2.2% (624 of 28,598 cells); top and whole not measured on a routed top yet | `scripts/check_slvt.py` on the tile's final database (lane 10 ECO) |
