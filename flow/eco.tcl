@@ -135,10 +135,12 @@ if {[info exists eco_clock_slew_ps]} {
 # a level's own balance of its clock on the extracted wires
 if {[info exists eco_clock_window_ps]} {
   source $::env(FLOW_DIR)/$design/eco_clock.tcl
-  set clock_delays [eco_balance_clock $eco_clock_window_ps $eco_clock_step_ps $eco_clock_delay_buffer \
-    $eco_clock_corner $eco_tile_clock_paths_ps]
-  report_stage "clock balance"
-  incr electrical $clock_delays
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set clock_delays [eco_balance_clock $eco_clock_window_ps $eco_clock_step_ps $eco_clock_delay_buffer \
+      $eco_clock_corner $eco_tile_clock_paths_ps]
+    report_stage "clock balance, pass $pass"
+    incr electrical $clock_delays
+  }
 }
 if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   puts "eco: routed timing is met, the database passes unchanged"
@@ -151,10 +153,12 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
 # the placement is locked, since every wire is routed again after them.
 set block [ord::get_db_block]
 if {$electrical > 0} {
-  repair_design
+  # The margins allow for the new routing: on pass 15, 37 pins came out over the slew limit after
+  # the ECO's rerouting, all but one within 17% of it.
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   detailed_placement
   if {[info exists ::env(ECO_TRIAL)]} {
-    report_stage "trial, new nets without wires"
+    report_stage "trial, before rerouting"
     report_checks -path_delay max -group_path_count 20 -format end
     report_checks -path_delay min -group_path_count 20 -format end
     foreach net [get_nets eco_clock_net_*] {

@@ -1,5 +1,14 @@
 # procedures of the ECO stages on the routed database
 
+# Wire model of the nets that an ECO changes, which are timed on placement estimates (read_extracted).
+# On pass 15's routed top, estimating every net of clk with the clock layer's resistance and
+# capacitance put its tree cells' inputs 16 to 159 ps later than the extraction at SS (98 ps on
+# average); with the designed structure's balance model they came out -26 to +45 ps from it (8.6 ps
+# on average), a few ps per net.
+if {[info exists clock_balance_rc]} {
+  set_wire_rc -clock -resistance [lindex $clock_balance_rc 0] -capacitance [lindex $clock_balance_rc 1]
+}
+
 # extracted parasitics at every loaded corner
 set reuse_parasitics [expr {[info exists ::env(ECO_TRIAL)] || [info exists ::env(ECO_RESUME)]}]
 proc read_extracted {path} {
@@ -12,6 +21,11 @@ proc read_extracted {path} {
     extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
     write_spef $path
   }
+  # Estimates first: the resizer then re-estimates from the placement every net that a later
+  # buffer or cell changes, where with extracted parasitics alone such a net loses its wires and
+  # is timed without them (on pass 15 the ECO's clock buffers read 16 ps of slew at their sinks).
+  # The extracted parasitics replace the estimates of every net that they hold.
+  estimate_parasitics -placement
   if {[llength $corners] > 1} {
     foreach name $corners {
       read_spef -corner $name $path

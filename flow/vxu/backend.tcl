@@ -41,7 +41,14 @@ set route_hold_setup_reserve_ps 70
 set route_iterations 64
 
 # eco on the routed database
-set eco_hold_margin_ps 5
+# The ECO times its repairs before the rerouting with the changed nets estimated, each a few ps
+# from what extraction gives on the designed clock structure (eco_procs.tcl), and every wire is
+# laid again after them.
+set eco_hold_margin_ps 10
+# repair_design on the extracted wires aims this many percent under the slew and capacitance
+# limits, for the change that the ECO's rerouting makes to the wires
+set eco_slew_margin 15
+set eco_cap_margin 10
 # clock sinks over the sign-off's slew limit on the extracted wires get a buffer near them
 set eco_clock_slew_ps 60
 set eco_clock_buffer BUFx8_ASAP7_75t_L

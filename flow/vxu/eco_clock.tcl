@@ -5,9 +5,12 @@
 # its flat arrival at the slow corner: a register its clock pin's, a tile its clock pin's plus the
 # tile's registers' latency behind the pin. From the root down, each cell of the tree gets the
 # delay buffers that bring its earliest sink nearest the window below the latest flat arrival
-# without taking any of its sinks past the latest. The arrivals are read once, before any buffer,
-# since a net whose loads change loses its extracted wires. Only delay is added: nothing that
-# arrives late moves.
+# without taking any of its sinks past the latest. A pass reads the arrivals once, before its
+# buffers; a net that a buffer changes is then timed on its placement estimate (eco_procs.tcl), and
+# a second pass reads all arrivals again and corrects what the first one's step estimate missed. On
+# pass 15 the arrivals were read with the slew buffers' nets timed without wires, and the leaves
+# that they split came out latest after the rerouting, 36 ps past the expected latest. Only delay
+# is added: nothing that arrives late moves.
 # The port budgets count from the top registers' mean arrival, so they follow.
 source $::env(FLOW_DIR)/$design/tile_view.tcl
 
@@ -47,7 +50,11 @@ proc eco_clock_tree {} {
         dict set parents $name $parent
         dict set inputs $name $pin
         dict lappend children $parent $name
-        lappend queue [list [get_nets -of_objects $outputs] $name]
+        # the tree's dummy loads (clkload*) drive no net
+        set out_net [get_nets -quiet -of_objects $outputs]
+        if {$out_net ne "" && $out_net ne "NULL"} {
+          lappend queue [list $out_net $name]
+        }
       }
     }
   }
@@ -69,6 +76,7 @@ proc eco_balance_clock {window_ps step_ps buffer corner tile_paths} {
   set earliest 1e9
   set early {}
   set late {}
+  set sinks {}
   foreach name [concat ROOT [dict keys $parents]] {
     set own_min 1e9
     set own_max -1e9
@@ -76,17 +84,25 @@ proc eco_balance_clock {window_ps step_ps buffer corner tile_paths} {
       set arrival [eco_clock_arrival $pin $corner]
       set own_min [expr {min($own_min, $arrival)}]
       set own_max [expr {max($own_max, $arrival)}]
+      lappend sinks [list $arrival $arrival [get_full_name $pin]]
     }
     foreach pin [expr {[dict exists $tiles $name] ? [dict get $tiles $name] : {}}] {
       set arrival [eco_clock_arrival $pin $corner]
       set own_min [expr {min($own_min, $arrival + $tile_min)}]
       set own_max [expr {max($own_max, $arrival + $tile_max)}]
+      lappend sinks [list [expr {$arrival + $tile_min}] [expr {$arrival + $tile_max}] [get_full_name $pin]]
     }
     dict set early $name $own_min
     dict set late $name $own_max
     dict set own $name [list $own_min $own_max]
     set earliest [expr {min($earliest, $own_min)}]
     set latest [expr {max($latest, $own_max)}]
+  }
+  foreach sink [lrange [lsort -real -index 1 -decreasing $sinks] 0 4] {
+    puts [format "eco: clk late sink %s at %.1f ps" [lindex $sink 2] [lindex $sink 1]]
+  }
+  foreach sink [lrange [lsort -real -index 0 $sinks] 0 4] {
+    puts [format "eco: clk early sink %s at %.1f ps" [lindex $sink 2] [lindex $sink 0]]
   }
   # each cell's earliest and latest sink over all that it drives, leaves first
   set order [list ROOT]
@@ -109,7 +125,8 @@ proc eco_balance_clock {window_ps step_ps buffer corner tile_paths} {
   # From the root down, each cell gets as many delay steps as bring its earliest sink nearest the
   # window without taking its latest past the latest of all, counting the steps above it.
   set added [dict create ROOT 0.0]
-  set count 0
+  set count [llength [get_cells -quiet eco_clock_delay_*]]
+  set first $count
   set new_min 1e9
   set new_max -1e9
   foreach name $order {
@@ -141,7 +158,7 @@ proc eco_balance_clock {window_ps step_ps buffer corner tile_paths} {
       set new_max [expr {max($new_max, $own_max + [dict get $added $name])}]
     }
   }
-  puts [format "eco: %d clock delay buffers, clk flat arrivals expected at %.1f to %.1f ps at %s" $count \
-    $new_min $new_max $corner]
-  return $count
+  puts [format "eco: %d clock delay buffers, clk flat arrivals expected at %.1f to %.1f ps at %s" \
+    [expr {$count - $first}] $new_min $new_max $corner]
+  return [expr {$count - $first}]
 }

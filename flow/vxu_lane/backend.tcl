@@ -18,3 +18,7 @@ set route_iterations 64
 
 # eco on the routed database
 set eco_hold_margin_ps 5
+# repair_design on the extracted wires aims this many percent under the slew and capacitance
+# limits, for the change that the ECO's rerouting makes to the wires
+set eco_slew_margin 15
+set eco_cap_margin 10
