@@ -23,8 +23,14 @@ report_stage "eco"
 set hold [sta::worst_slack -min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco_fix: hold [format %.1f $hold] ps, $electrical slew and capacitance violations"
-if {$hold >= 0 && $electrical == 0} {
-  puts "eco_fix: nothing to fix, the database passes unchanged"
+set routing [expr {![info exists eco_fix_routing] || $eco_fix_routing}]
+if {!$routing} {
+  puts "eco_fix: incremental routing is off for $design (eco_fix_routing), the database passes unchanged"
+}
+if {!$routing || ($hold >= 0 && $electrical == 0)} {
+  if {$routing} {
+    puts "eco_fix: nothing to fix, the database passes unchanged"
+  }
   file copy -force $build/eco.odb $build/eco_fix.odb.tmp
   file rename -force $build/eco_fix.odb.tmp $build/eco_fix.odb
   file copy -force $build/eco.spef $build/eco_fix.spef

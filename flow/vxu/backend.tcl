@@ -49,6 +49,10 @@ set eco_hold_margin_ps 10
 # limits, for the change that the ECO's rerouting makes to the wires
 set eco_slew_margin 15
 set eco_cap_margin 10
+# The eco_fix stage's incremental detailed routing stopped on pass 15 in its third iteration with
+# DRT-1231 (a flop's scan enable without an access point) after 70 min, and
+# each of its iterations took half an hour over the whole die; it passes the ECO's database on.
+set eco_fix_routing 0
 # clock sinks over the sign-off's slew limit on the extracted wires get a buffer near them
 set eco_clock_slew_ps 60
 set eco_clock_buffer BUFx8_ASAP7_75t_L
