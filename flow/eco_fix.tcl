@@ -27,6 +27,29 @@ set routing [expr {![info exists eco_fix_routing] || $eco_fix_routing}]
 if {!$routing} {
   puts "eco_fix: incremental routing is off for $design (eco_fix_routing), the database passes unchanged"
 }
+if {!$routing && ($hold < 0 || $electrical > 0)} {
+  # Without routing, hold gets threshold swaps on its clock paths and slew on the driving cells
+  # (eco_procs.tcl), which keep every wire, so the ECO's parasitics stay those of the database.
+  set swapped 0
+  if {$hold < 0} {
+    incr swapped [swap_hold_clocks $eco_fix_setup_floor_ps 3]
+    report_stage "hold swaps"
+  }
+  if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+    incr swapped [swap_slew_drivers $eco_fix_setup_floor_ps]
+    report_stage "slew swaps"
+  }
+  puts "eco_fix: hold [format %.1f [sta::worst_slack -min]] ps,\
+    [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] slew and capacitance violations"
+  if {$swapped > 0} {
+    write_swapped $build/eco.odb $build/eco_fix.odb
+    file copy -force $build/eco.spef $build/eco_fix.spef
+    report_checks -path_delay min -group_path_count 200 -format end -slack_max 0 > $reports/eco_fix_hold_endpoints.rpt
+    report_checks -path_delay max -group_path_count 200 -format end -slack_max 0 > $reports/eco_fix_setup_endpoints.rpt
+    report_check_types -max_slew -max_capacitance -violators > $reports/eco_fix_drv.rpt
+    exit
+  }
+}
 if {!$routing || ($hold >= 0 && $electrical == 0)} {
   if {$routing} {
     puts "eco_fix: nothing to fix, the database passes unchanged"

@@ -89,3 +89,195 @@ proc write_swapped {source target} {
   puts "eco: wrote $target from $source with [expr {[llength $::swaps] / 2}] threshold swaps"
 }
 
+
+# Hold by threshold swaps on the clock paths, without new wires
+# A swap from LVT to the SLVT cell of the same size keeps the footprint, the pins and every wire. On
+# a failing hold path the capture clock's own cells, below the point that it shares with the launch
+# clock, go to SLVT so that the capture edge comes earlier, and the launch clock's own SLVT cells go
+# back to LVT so that the launch edge comes later; last the capturing register goes to SLVT, whose
+# hold time differs. A swap stays only if the total negative hold slack improves and the worst setup
+# slack keeps to the floor; otherwise it is undone.
+proc clock_path_cells {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    # a port of the level
+    return {}
+  }
+  set cell [get_cells -of_objects $pin]
+  if {[info exists ::tile_master] && [get_property $cell ref_name] eq $::tile_master} {
+    set clock_pin [get_pins [get_full_name $cell]/clk]
+  } else {
+    set clock_pin {}
+    foreach item [get_pins -of_objects $cell] {
+      if {[get_property $item is_register_clock]} {
+        lappend clock_pin $item
+      }
+    }
+  }
+  if {[llength $clock_pin] != 1} {
+    error "eco: [get_full_name $cell] has [llength $clock_pin] register clock pins"
+  }
+  set cells {}
+  set pin $clock_pin
+  while {1} {
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] == 0} {
+      break
+    }
+    set cell [get_cells -of_objects [lindex $drivers 0]]
+    # database names, which swap_master finds
+    set name [[sta::sta_to_db_inst $cell] getName]
+    if {[lsearch -exact $cells $name] >= 0} {
+      error "eco: the clock path of $pin_name loops at $name"
+    }
+    lappend cells $name
+    set inputs {}
+    foreach item [get_pins -of_objects $cell -filter "direction == input"] {
+      dict set inputs [get_property $item lib_pin_name] $item
+    }
+    if {[dict exists $inputs CLK]} {
+      set pin [dict get $inputs CLK]
+    } elseif {[dict exists $inputs A]} {
+      set pin [dict get $inputs A]
+    } else {
+      error "eco: $name on the clock path of $pin_name has no CLK or A input"
+    }
+  }
+  # leaf first
+  return $cells
+}
+proc swap_master {name flavor} {
+  set inst [[ord::get_db_block] findInst $name]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base old]} {
+    return ""
+  }
+  if {$old eq $flavor} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_$flavor]
+  if {$twin eq "NULL"} {
+    return ""
+  }
+  $inst swapMaster $twin
+  return $master
+}
+proc swap_hold_clocks {setup_floor_ps rounds} {
+  set floor [expr {min([sta::worst_slack -max], $setup_floor_ps)}]
+  set kept 0
+  set tried {}
+  for {set round 0} {$round < $rounds && [sta::worst_slack -min] < 0} {incr round} {
+    set count 0
+    # The paths are read first, since a swap makes the timer's path objects stale.
+    set pairs {}
+    foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200] {
+      lappend pairs [list [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    }
+    foreach pair $pairs {
+      lassign $pair from to
+      set capture [clock_path_cells $to]
+      set launch [clock_path_cells $from]
+      set moves {}
+      foreach name $capture {
+        if {[lsearch -exact $launch $name] < 0} {
+          lappend moves [list $name SL]
+        }
+      }
+      foreach name $launch {
+        if {[lsearch -exact $capture $name] < 0} {
+          lappend moves [list $name L]
+        }
+      }
+      # last, the capturing register itself, whose hold time differs between the flavors
+      set pin [get_pins -quiet $to]
+      if {$pin ne ""} {
+        set cell [get_cells -of_objects $pin]
+        if {![info exists ::tile_master] || [get_property $cell ref_name] ne $::tile_master} {
+          lappend moves [list [[sta::sta_to_db_inst $cell] getName] SL]
+        }
+      }
+      foreach move $moves {
+        lassign $move name flavor
+        if {[dict exists $tried $name]} {
+          continue
+        }
+        dict set tried $name 1
+        set tns [sta::total_negative_slack -min]
+        set master [swap_master $name $flavor]
+        if {$master eq ""} {
+          continue
+        }
+        if {[sta::total_negative_slack -min] > $tns + 0.01 && [sta::worst_slack -max] >= $floor} {
+          set inst [[ord::get_db_block] findInst $name]
+          lappend ::swaps $name [[$inst getMaster] getName]
+          incr count
+          puts [format "eco: hold swap %s to %s, hold tns %.1f ps, worst hold %.1f ps" $name $flavor \
+            [sta::total_negative_slack -min] [sta::worst_slack -min]]
+        } else {
+          [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
+        }
+      }
+    }
+    puts "eco: hold swaps on clock paths, round $round: $count"
+    incr kept $count
+    if {$count == 0} {
+      break
+    }
+  }
+  return $kept
+}
+
+# Slew by threshold swaps of the driving cell, without new wires
+# The SLVT twin of a driver gives a sharper edge into the same wires. Each pin over its slew limit
+# at a loaded corner gets its net's driver swapped, which stays only if the count of slew and
+# capacitance violations falls, the total negative hold slack does not worsen and the worst setup
+# slack keeps to the floor.
+proc slew_violators {path} {
+  report_check_types -max_slew -violators > $path
+  set file [open $path]
+  set lines [split [read $file] "\n"]
+  close $file
+  set pins {}
+  foreach line $lines {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      lappend pins $name
+    } elseif {[regexp {^(max slew|Pin\s+Limit\s+Slew\s+Slack|-+|\s*|\[WARNING STA-1010\].*)$} $line]} {
+      continue
+    } else {
+      error "eco: unparsed line in $path: $line"
+    }
+  }
+  return [lsort -unique $pins]
+}
+proc swap_slew_drivers {setup_floor_ps} {
+  set floor [expr {min([sta::worst_slack -max], $setup_floor_ps)}]
+  set count 0
+  foreach name [slew_violators $::reports/eco_fix_slew_violators.rpt] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "eco: no timing pin $name"
+    }
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      continue
+    }
+    set inst [[sta::sta_to_db_inst [get_cells -of_objects [lindex $drivers 0]]] getName]
+    set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    set tns [sta::total_negative_slack -min]
+    set master [swap_master $inst SL]
+    if {$master eq ""} {
+      continue
+    }
+    if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] < $violations
+        && [sta::total_negative_slack -min] >= $tns - 0.01 && [sta::worst_slack -max] >= $floor} {
+      lappend ::swaps $inst [[[[ord::get_db_block] findInst $inst] getMaster] getName]
+      incr count
+      puts [format "eco: slew swap %s to SL for %s, %d slew and capacitance violations" $inst $name \
+        [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
+    } else {
+      [[ord::get_db_block] findInst $inst] swapMaster [[ord::get_db] findMaster $master]
+    }
+  }
+  puts "eco: slew swaps: $count"
+  return $count
+}

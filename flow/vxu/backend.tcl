@@ -53,6 +53,9 @@ set eco_cap_margin 10
 # DRT-1231 (a flop's scan enable without an access point) after 70 min, and
 # each of its iterations took half an hour over the whole die; it passes the ECO's database on.
 set eco_fix_routing 0
+# Without routing, the stage's hold swaps keep the worst setup slack to this floor, or to the
+# ECO's own worst if that is lower.
+set eco_fix_setup_floor_ps 10
 # clock sinks over the sign-off's slew limit on the extracted wires get a buffer near them
 set eco_clock_slew_ps 60
 set eco_clock_buffer BUFx8_ASAP7_75t_L
