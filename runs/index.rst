@@ -330,3 +330,14 @@ figure that the stage does not measure.
      - 0
      - 104,657.2
      - runs/2026-12-21-top-eco.rst, runs/signoff.csv
+   * - 2026-12-21 top 15 second ECO
+     - vxu
+     - ECO on top 15 again (changed nets on placement estimates, clk balanced in two passes, whole top routed again, 0 markers); eco_fix by threshold swaps only; whole sign-off run (OPEN, not signed off: 1 hold endpoint, 4 slew pins; setup, func hold and clocks pass)
+     - +20.1 (sign-off, func SS)
+     - 0
+     - n/a
+     - -2.2 (sign-off, shift FF, 1 endpoint); func met (+11.4 FF)
+     - 0
+     - 0
+     - 104,672.8
+     - runs/2026-12-21-top-eco-estimates.rst, runs/signoff.csv

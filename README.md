@@ -16,16 +16,18 @@ MAC and pipeline around it (tile sign-off run of 2026-12-20, lane 10 ECO in
 runs/index.rst).
 
 **The design is not signed off.** The tile's whole `signoff run` ends
-SIGNOFF PASS. The top (pass 15 with its ECO) is routed with no router marker
-and has a GDS and a whole sign-off run, which ends SIGNOFF FAIL on hold and
-slew (status below); setup and the clock checks pass. The flat clock skew
-across both levels misses the 100 ps target (119.2 ps at SS).
+SIGNOFF PASS. The top (pass 15 with its second ECO and the `eco_fix` swaps)
+is routed with no router marker and has a GDS and a whole sign-off run, which
+ends SIGNOFF OPEN (not signed off) on one hold endpoint (-2.2 ps at FF in
+shift) and four slew pins (three at SS, one at TT; status below); setup, hold
+in func, the clock checks and 27 checks in all pass. The flat clock skew across both levels misses the 100 ps target
+at SS (114.8 ps) and meets it at FF (94.5 ps).
 
 ![Routed top](runs/vxu_final.png)
 
 The routed top, 1,021.7 x 170.4 um: its wires on M4 to M7, the 16 tiles'
 own shapes in the middle row, the centre column between tiles 7 and 8 (top
-pass 15 with its ECO, runs/2026-12-21-top-eco.rst).
+pass 15 with its second ECO, runs/2026-12-21-top-eco-estimates.rst).
 
 ## Targets and measured results
 
@@ -35,20 +37,20 @@ pass 15 with its ECO, runs/2026-12-21-top-eco.rst).
 | Sustained ALU operations a cycle | 1.0 | 1.000 | `signoff run`, bench `+test=workload` |
 | int8 MACs a cycle | 64 (4 a lane) | 64.000 | `signoff run`, bench `+test=workload` |
 | Core clock, tile | 1,176 ps at SS, 5% OCV, 35 ps uncertainty | setup +7.1 ps at SS, +64.5 ps at FF | tile sign-off run (lane 10 ECO), runs/2026-12-20-top-closure.rst |
-| Core clock, top | as above, and 2,500 ps on `fclk` | setup met in both modes at every corner, +32.9 ps (-47.3 ps before the ECO) | top pass 15 ECO sign-off run, runs/2026-12-21-top-eco.rst |
-| Hold at SS and FF | 8 ps uncertainty | tile +21.0 ps at SS, +13.7 ps at FF (func), +11.8 ps at FF (shift); top -11.1 ps at SS and -20.9 ps at FF in func, -13.3 and -28.6 ps in shift (predicate registers behind clock gates that the ECO delayed) | tile sign-off run; top pass 15 ECO sign-off run |
-| Core clock skew across all tiles and the top | 100 ps | tile alone 23.8 ps; flat 119.2 ps at SS and 108.0 ps at FF over 33,491 registers (147.8 and 114.5 ps before the ECO's balance) | tile sign-off run; `make check-skew` on the top pass 15 ECO sign-off run's netlists and parasitics |
-| Static IR drop | 3% a rail: 0.5% tile, 2.5% top | tile 0.21%; top 1.03% on VDD and 1.35% on VSS from the bump sites | tile sign-off run; top pass 15 ECO sign-off run |
-| SLVT share | at most 25% | tile 2.2% (624 of 28,598 cells), top 0.9% (313 of 35,375), whole 2.1% (10,297 of 492,943) | `scripts/check_slvt.py` on the final databases (tile lane 10 ECO, top pass 15 ECO) |
+| Core clock, top | as above, and 2,500 ps on `fclk` | setup met in both modes at every corner, +20.1 ps (-47.3 ps before the ECO) | top pass 15 second ECO sign-off run, runs/2026-12-21-top-eco-estimates.rst |
+| Hold at SS and FF | 8 ps uncertainty | tile +21.0 ps at SS, +13.7 ps at FF (func), +11.8 ps at FF (shift); top met in func at every corner (+11.4 ps), in shift +2.6 ps at SS and +3.6 ps at TT, -2.2 ps at FF on one scan input | tile sign-off run; top pass 15 second ECO sign-off run |
+| Core clock skew across all tiles and the top | 100 ps | tile alone 23.8 ps; flat 114.8 ps at SS and 94.5 ps at FF over 33,491 registers (147.8 and 114.5 ps before the ECO's balance) | tile sign-off run; `make check-skew` on the top pass 15 second ECO sign-off run's netlists and parasitics |
+| Static IR drop | 3% a rail: 0.5% tile, 2.5% top | tile 0.21%; top 1.03% on VDD and 1.35% on VSS from the bump sites | tile sign-off run; top pass 15 second ECO sign-off run |
+| SLVT share | at most 25% | tile 2.2% (624 of 28,598 cells), top 0.7% (232 of 35,486), whole 2.1% (10,216 of 493,054) | `scripts/check_slvt.py` on the final databases (tile lane 10 ECO, top pass 15 second ECO) |
 | Tile starting utilization | 52% | 52% set; 56.3% of the core in cells after routing | `scripts/check_floorplan.py` on the tile's final database (lane 10 ECO) |
 | Tile cells | about 24,000 | 26,401 after synthesis, 28,598 placed | tile sign-off run |
-| Top cells, tiles excluded | about 17,000 | 23,606 after synthesis, 41,543 after the ECO with 189 clock delay buffers of the tree, 27 of the ECO's balance and the delay cells for hold; 35,375 counted by the SLVT check without fill, taps and tie cells | `make top-synth`, top pass 15 ECO |
+| Top cells, tiles excluded | about 17,000 | 23,606 after synthesis, 41,654 after the second ECO with 189 clock delay buffers of the tree, 24 of the ECO's balance and the delay cells for hold; 35,486 counted by the SLVT check without fill, taps and tie cells | `make top-synth`, top pass 15 second ECO |
 | Outline | 6:1 strip | 1,021.7 x 170.4 um (5.997:1): both bands raised until the die is 6:1 | top 14, runs/2026-12-20-top-closure.rst |
-| Register-file ports | worst slack on each of 5 read and 3 write ports positive in every tile | setup at least +220.8 ps at SS and hold at least +31.0 ps at FF in all 16 tiles; slice 1,926.3 um2 of cells | `make check-regfile` on the top pass 15 ECO sign-off run's netlists and parasitics |
-| Cross-level paths | the plan's budget table | at SS every row met, setup +39.3 ps and hold +21.7 ps or more; at FF rows that the top launches into a tile miss hold by up to 32.7 ps (load-write controls), rows that tiles launch hold +24.3 ps or more; the load return's and the scatter's top sides are over their budgets | `make check-flat-timing` on the top pass 15 ECO sign-off run's netlists and parasitics |
+| Register-file ports | worst slack on each of 5 read and 3 write ports positive in every tile | setup at least +220.8 ps at SS and hold at least +31.0 ps at FF in all 16 tiles; slice 1,926.3 um2 of cells | `make check-regfile` on the top pass 15 second ECO sign-off run's netlists and parasitics |
+| Cross-level paths | the plan's budget table | at SS every row met, setup +43.0 ps and hold +18.5 ps or more; at FF the load-write controls miss hold by 35.6 ps, every other row holds +2.7 ps or more; the load return's and the scatter's top sides are over their budgets | `make check-flat-timing` on the top pass 15 second ECO sign-off run's netlists and parasitics |
 | Tile power | | 8.6 mW on the bench workload | tile sign-off run |
-| Top power | | 145.2 mW on the bench workload, each tile counted with its own 8.6 mW | top pass 15 ECO sign-off run |
-| DRC and LVS | no class of error beyond a stock block's | tile clean (0 violations, 11,309 markers in stock-block rules); top: DRC deck clean on the windows that the run drew, LVS clean, routing without violation | tile sign-off run; top pass 15 ECO sign-off run |
+| Top power | | 145.2 mW on the bench workload, each tile counted with its own 8.6 mW | top pass 15 second ECO sign-off run |
+| DRC and LVS | no class of error beyond a stock block's | tile clean (0 violations, 11,309 markers in stock-block rules); top: DRC deck clean on the windows that the run drew, LVS clean, routing without violation | tile sign-off run; top pass 15 second ECO sign-off run |
 
 ## Building and testing
 
@@ -114,40 +116,42 @@ Closed:
 - The top's floorplan at 6:1, its designed clock structure, hold repair with
   the kit's delay cells, global routing without overflow and detailed routing
   with no router marker (pass 15), and an ECO on the extracted wires that
-  splits clock nets over the slew limit, balances `clk` again with the tiles'
-  measured insertion, repairs slew and hold and routes the top again, then
-  fill and GDS. Its whole sign-off run (runs/2026-12-21-top-eco.rst,
-  runs/signoff.csv) passes setup in both modes at every corner, the clock
-  checks (clock slew, port skew), DRC on the windows that the run drew, LVS,
-  routing, the grid, IR drop, power, equivalence, crossings and the function
-  checks. The scan flush, SLVT and floorplan checks pass on its final
-  database.
+  splits clock nets over the slew limit, balances `clk` again in two passes
+  with the tiles' measured insertion, repairs slew and hold with the changed
+  nets timed on placement estimates and routes the top again, then threshold
+  swaps that keep every wire for the hold and slew that the rerouting left
+  (`eco_fix`), fill and GDS. Its whole sign-off run
+  (runs/2026-12-21-top-eco-estimates.rst, runs/signoff.csv) passes setup in
+  both modes at every corner, hold in func at every corner and in shift at SS
+  and TT, the clock checks (clock slew, port skew), capacitance, DRC on the
+  windows that the run drew, LVS, routing, the grid, IR drop, power,
+  equivalence, crossings and the function checks. The scan flush, SLVT and
+  floorplan checks pass on its final database.
 - The project's own checks: scan flush, four-state reset, SLVT share,
   floorplan and chains, flat timing, flat skew and the register-file table,
   each with a self-test on bad inputs.
 
 Open, each also listed in `signoff/pending` where sign-off judges it:
-- Top hold after the ECO: -11.1 ps at SS and -20.9 ps at FF in func (18 and
-  148 endpoints), -13.3 and -28.6 ps in shift (20 and 218), into the
-  predicate registers `u_pred.gen_pred[*]` behind the clock gates that the
-  ECO's balance delayed; the ECO timed its hold repair before rerouting,
-  with the changed clock nets' wires lost. Slew: 37 pins over 320 ps at SS
-  (worst 432 ps) and one pin over its capacitance limit. The `eco_fix`
-  stage, which repairs both and routes only the changed nets, stopped in its
-  third detailed-routing iteration with DRT-1231 (a flop's scan enable
-  without an access point) and has no result; the final database is the
-  ECO's.
-- Flat clock skew across both levels is 119.2 ps at SS and 108.0 ps at FF
-  (`make check-skew` on the ECO's sign-off data), against 100 ps: the ECO
-  expected 674.0 to 759.8 ps at SS, and after its rerouting the top's
-  registers reach 795.8 ps and tile 7's 781.2 ps: the balance read the gated
-  leaves that the slew repair had just split without their wires, and those
-  came out latest. The clock-tree stage still
-  balances on the tile view's insertion (183.5 ps at SS), where the tiles'
-  registers are clocked 232 to 259 ps behind the pin.
-- Flat hold into the tiles misses by up to 32.7 ps at FF (load-write
-  controls, scatter, operation broadcast, byte-active mask), while it is met
-  at SS and on the tiles' views.
+- Top hold: one endpoint misses by 2.2 ps at FF in shift, the scan input of
+  `u_network.in_data[283]` from `in_data[287]`. The ECO's full rerouting
+  moved it and three others by at least 13 to 17 ps from the 10 ps or more
+  of slack that the ECO left before it; the `eco_fix` swaps repaired the
+  three, and no swap on its clock paths or of its register repairs it
+  without losing hold elsewhere. Slew: 3 pins over 320 ps at SS (the worst 427.2 ps, an OAI21x1
+  into tile 5's `mask_mac[1]`) and 1 at TT (325.9 ps). Their drivers' SLVT
+  twins do not bring them under the limit, and a buffer needs new wires: the
+  incremental routing of `eco_fix`, which would lay them, stopped with
+  DRT-1231 in the first ECO's run and is off at the top (`eco_fix_routing`).
+- Flat clock skew across both levels is 114.8 ps at SS against 100 ps, and
+  94.5 ps at FF (`make check-skew` on the sign-off data): the top's
+  registers arrive at 664.0 to 778.8 ps at SS, where the ECO expected 677.7
+  to 759.0 ps before its rerouting, and the tiles' at 707.6 to 764.6 ps. The
+  full rerouting moves the clock by up to 20 ps, and the clock-tree stage
+  still balances on the tile view's insertion (183.5 ps at SS), where the
+  tiles' registers are clocked 232 to 259 ps behind the pin.
+- Flat hold into the tiles misses by 35.6 ps at FF on the load-write
+  controls, while it is met at SS and on the tiles' views; the other rows
+  that the top launches into a tile now hold +2.7 ps or more at FF.
 - The register slice is not held in four byte columns: one region per byte
   stopped global placement (GPL-0301).
 - Cell counts are over the estimates at both levels (see above).
@@ -160,10 +164,12 @@ Open, each also listed in `signoff/pending` where sign-off judges it:
   Top pass 15's clock-tree stage read the constraints from before `scan_mode`
   was freed in the flow; its routing stage read the current ones. The clock
   tree stage's script has since moved its reading of the tile view into
-  `flow/vxu/tile_view.tcl` without a change of result, and was not run
-  again. The top's ECO ran in two sessions: the first ended in its last
-  write after routing, and the stage was resumed from the database and
-  parasitics that its routing had written (`ECO_RESUME`).
+  `flow/vxu/tile_view.tcl`; run again with the current scripts on a copy of
+  pass 15's placement, it built the same tree (1,108 clock cells with the
+  same names, masters and places) and ended its timing repair 4 cells apart
+  (40,405 against 40,401), since the constraints changed after pass 15 ran
+  it. The top's second ECO, `eco_fix` and finish ran with the Makefile's
+  commands from a script, which writes no build stamps.
 
 Mutant survivors (`signoff run --only bench,mutants` at both levels,
 2026-12-20). On the top, 48 of 50 are caught, against 45 before the bench
