@@ -43,7 +43,8 @@ define run_stage
 endef
 
 # stages of one level
-# $(1) short name, $(2) design, $(3) rtl, $(4) sdc, $(5) extra floorplan and place inputs
+# $(1) short name, $(2) design, $(3) rtl, $(4) sdc, $(5) extra inputs of every stage from the floorplan,
+# $(6) extra inputs of the ECO stages
 define level_rules
 $(1)_ENV = DESIGN=$(2) BUILD_DIR=build/$(2) FLOW_DIR=flow THREADS=$(THREADS) \
   KIT_LIB_DIR=$(KIT_LIB_DIR) SDC=$(4) YOSYS_MAX_THREADS=$(THREADS)
@@ -72,7 +73,7 @@ build/$(2)/synth.v: build/$(2)/stamps/synth.sha
 
 build/$(2)/stamps/floorplan.sha: FORCE build/$(2)/synth.v $(5)
 	@$(STAMP) $$@ build/$(2)/synth.v $(4) flow/floorplan.tcl flow/scan_swap.tcl flow/pin_procs.tcl \
-	  $(FLOW_COMMON) $$(sort $$(filter-out %/backend.tcl %/clock.tcl %/scan.tcl %/eco_clock.tcl %/tile_view.tcl,$$(wildcard flow/$(2)/*.tcl))) $(5)
+	  $(FLOW_COMMON) $$(sort $$(filter-out %/backend.tcl %/clock.tcl %/scan.tcl %/eco_clock.tcl %/tile_view.tcl %/eco_settings.tcl,$$(wildcard flow/$(2)/*.tcl))) $(5)
 
 build/$(2)/floorplan.odb: build/$(2)/stamps/floorplan.sha
 	rm -f $$@
@@ -114,18 +115,19 @@ build/$(2)/route.odb: build/$(2)/stamps/route.sha
 build/$(2)/reports/route_setup.rpt: build/$(2)/route.odb flow/route_report.tcl
 	$$(call run_stage,build/$(2),route_report,CORNERS="SS FF" $$($(1)_OPENROAD) flow/route_report.tcl)
 
-build/$(2)/stamps/eco.sha: FORCE build/$(2)/route.odb $(5)
+build/$(2)/stamps/eco.sha: FORCE build/$(2)/route.odb $(5) $(6)
 	@$(STAMP) $$@ build/$(2)/route.odb $(4) flow/eco.tcl flow/eco_procs.tcl flow/hold_fix.tcl flow/stage_report.tcl \
-	  $(FLOW_COMMON) flow/$(2)/settings.tcl flow/$(2)/backend.tcl \
-	  $$(wildcard flow/$(2)/eco_clock.tcl flow/$(2)/tile_view.tcl) $(5)
+	  flow/early_views.tcl $(FLOW_COMMON) flow/$(2)/settings.tcl flow/$(2)/backend.tcl \
+	  $$(wildcard flow/$(2)/eco_clock.tcl flow/$(2)/tile_view.tcl flow/$(2)/eco_settings.tcl) $(5) $(6)
 
 build/$(2)/eco.odb: build/$(2)/stamps/eco.sha
 	rm -f $$@
 	$$(call run_stage,build/$(2),eco,CORNERS="SS FF" $$($(1)_OPENROAD) flow/eco.tcl)
 
-build/$(2)/stamps/eco_fix.sha: FORCE build/$(2)/eco.odb $(5)
+build/$(2)/stamps/eco_fix.sha: FORCE build/$(2)/eco.odb $(5) $(6)
 	@$(STAMP) $$@ build/$(2)/eco.odb build/$(2)/eco.spef $(4) flow/eco_fix.tcl flow/eco_procs.tcl \
-	  flow/hold_fix.tcl flow/stage_report.tcl $(FLOW_COMMON) flow/$(2)/settings.tcl flow/$(2)/backend.tcl $(5)
+	  flow/hold_fix.tcl flow/stage_report.tcl flow/early_views.tcl $(FLOW_COMMON) flow/$(2)/settings.tcl \
+	  flow/$(2)/backend.tcl $$(wildcard flow/$(2)/eco_clock.tcl flow/$(2)/tile_view.tcl flow/$(2)/eco_settings.tcl) $(5) $(6)
 
 build/$(2)/eco_fix.odb: build/$(2)/stamps/eco_fix.sha
 	rm -f $$@
@@ -165,7 +167,23 @@ $(LANE_VIEWS) &: build/vxu_lane/stamps/views.sha
 	$(call run_stage,build/vxu_lane,views_tt,CORNER=TT $(lane_OPENROAD) flow/views.tcl)
 	$(call run_stage,build/vxu_lane,views_ff,CORNER=FF $(lane_OPENROAD) flow/views.tcl)
 
-$(eval $(call level_rules,top,vxu,$(TOP_RTL),$(TOP_SDC),$(LANE_VIEWS)))
+# Early views: each output arc at the earliest arrival (views_early.tcl), read by the top's ECO
+# stages for hold
+LANE_EARLY_VIEWS := build/vxu_lane/views/vxu_lane_ss_early.lib build/vxu_lane/views/vxu_lane_tt_early.lib \
+  build/vxu_lane/views/vxu_lane_ff_early.lib
+lane-views: $(LANE_EARLY_VIEWS)
+
+build/vxu_lane/stamps/views_early.sha: FORCE $(LANE_VIEWS)
+	@$(STAMP) $@ build/vxu_lane/final.odb $(LANE_SDC) flow/views_early.tcl $(FLOW_COMMON) \
+	  $(filter %.lib,$(LANE_VIEWS)) $(patsubst %.lib,%.spef,$(filter %.lib,$(LANE_VIEWS)))
+
+$(LANE_EARLY_VIEWS) &: build/vxu_lane/stamps/views_early.sha
+	rm -f $(LANE_EARLY_VIEWS)
+	$(call run_stage,build/vxu_lane,views_early_ss,CORNER=SS $(lane_OPENROAD) flow/views_early.tcl)
+	$(call run_stage,build/vxu_lane,views_early_tt,CORNER=TT $(lane_OPENROAD) flow/views_early.tcl)
+	$(call run_stage,build/vxu_lane,views_early_ff,CORNER=FF $(lane_OPENROAD) flow/views_early.tcl)
+
+$(eval $(call level_rules,top,vxu,$(TOP_RTL),$(TOP_SDC),$(LANE_VIEWS),$(LANE_EARLY_VIEWS)))
 top: top-place
 
 FORCE:

@@ -1,6 +1,12 @@
 source $::env(FLOW_DIR)/session.tcl
 source $::env(FLOW_DIR)/stage_report.tcl
 source $::env(FLOW_DIR)/hold_fix.tcl
+# a level's ECO settings, where it keeps them apart from backend.tcl, and the early views of its
+# hardened blocks, which must come before the database
+if {[file exists $::env(FLOW_DIR)/$design/eco_settings.tcl]} {
+  source $::env(FLOW_DIR)/$design/eco_settings.tcl
+}
+source $::env(FLOW_DIR)/early_views.tcl
 
 read_db [expr {[info exists ::env(ECO_RESUME)] ? "$build/eco_rerouted.odb" : "$build/route.odb"}]
 set ::clock_tree_built 1

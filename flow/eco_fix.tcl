@@ -1,6 +1,12 @@
 source $::env(FLOW_DIR)/session.tcl
 source $::env(FLOW_DIR)/stage_report.tcl
 source $::env(FLOW_DIR)/hold_fix.tcl
+# a level's ECO settings, where it keeps them apart from backend.tcl, and the early views of its
+# hardened blocks, which must come before the database
+if {[file exists $::env(FLOW_DIR)/$design/eco_settings.tcl]} {
+  source $::env(FLOW_DIR)/$design/eco_settings.tcl
+}
+source $::env(FLOW_DIR)/early_views.tcl
 
 # Hold and electrical misses left on the ECO's new wires
 # Threshold swaps first, which keep every wire; then, where a level routes in this stage
