@@ -241,6 +241,8 @@ replaces with counts.
 Hand-off views
 --------------
 
+``make handoff`` collects these under ``build/handoff/``:
+
 .. list-table::
    :header-rows: 1
 
@@ -248,25 +250,32 @@ Hand-off views
      - Content
      - Corners or modes
    * - GDS
-     - ``vxu`` with its tiles merged in
+     - ``vxu`` with its tiles merged in, and ``vxu_lane``
      -
    * - LEF
-     - Abstract of ``vxu``, with pins, power pins and obstructions
+     - Abstract of ``vxu_lane``, with pins, power pins and its own shapes as
+       obstructions
      -
-   * - Liberty
-     - Timing model of ``vxu``
+   * - Liberty, late
+     - Timing model of ``vxu_lane`` (``write_timing_model``), each written in a
+       session of its own from constraints without port drivers
      - SS (0.63 V, 100 C), TT (0.7 V, 25 C), FF (0.77 V, 0 C)
+   * - Liberty, early
+     - The late model with each clock-to-output arc at the earliest arrival at
+       the output, for ``read_liberty -min``; the late model's arcs lie near the
+       latest path, up to 71.0 ps over the earliest at FF
+       (runs/2026-12-21-early-views.rst)
+     - SS, TT, FF
    * - Netlist
      - Verilog of ``vxu`` and ``vxu_lane``
      -
    * - SPEF
-     - Extracted parasitics of ``vxu`` and ``vxu_lane``
-     - SS and FF
+     - Extracted parasitics of ``vxu`` (its sign-off run) and ``vxu_lane``
+     - ``vxu`` at SS, TT and FF; ``vxu_lane`` one file, as extracted
    * - SDC
      - Constraints of ``vxu`` and ``vxu_lane``
      - ``func`` and ``shift``
 
 The port table is the Ports section of the Figeac-VXU interface, with the
-Tile ports section of the Figeac-VXU specification for the tiles. The build
-produces the views with ``make`` targets whose names are not final yet, and no
-view has been built so far.
+Tile ports section of the Figeac-VXU specification for the tiles. No LEF or
+Liberty model of ``vxu`` itself is produced.

@@ -658,14 +658,22 @@ Hold at the top is repaired with the kit's delay cells (HB1xp67 to
 HB4xp67), which the flow otherwise bars as slow buffers. The port budgets count
 from a mean arrival near 870 ps at SS, so the 5% derates of both clock paths
 ask about 90 ps of every input from the unit's pins. The tile's view gives each
-output a single clock-to-output arc, its slowest, which the top also uses for
-hold, so the top reads too much hold slack where a tile output also has a
-shorter path. Paths that a tile launches are therefore repaired to 60 ps of
-hold slack on the view. Paths that a tile captures are repaired to 65 ps,
-because the tile's registers are clocked later than the insertion that its
-view gives (183.5 ps at SS, against a mean latency of 248.9 ps in the tile's
-sign-off run). Both margins come from flat timing
-(runs/2026-12-20-top-closure.rst).
+output a single clock-to-output arc near its slowest path, which the top also
+uses for hold, so the top reads too much hold slack where a tile output also
+has a shorter path. The clock-tree stage therefore repairs paths that a tile
+launches to 60 ps of hold slack on the view, and paths that a tile captures to
+65 ps, because the tile's registers were clocked later than the insertion that
+its view gave (183.5 ps at SS, against a mean latency of 248.9 ps in the
+tile's sign-off run). Both margins come from flat timing
+(runs/2026-12-20-top-closure.rst) against views that had been written without
+the tile's wires; the views now carry them (clock-tree paths of 208.7 to
+243.0 ps at SS). From the ECO on, the top also reads the tile's early views
+for hold, in which each output arc takes the earliest arrival at the output:
+with them, flat timing and the views agree within 3.6 ps on the outputs that
+the lane-enable flop forces to zero, against up to 101.7 ps at SS without
+them, and paths into the tiles keep 35 ps of hold slack on the views for the
+largest difference left on an input (28.9 ps at SS,
+runs/2026-12-21-early-views.rst).
 
 Resets
 ------

@@ -28,9 +28,10 @@ signoff-scripts:
 	  TOP_PLACED_ODB=build/vxu/final.odb LANE_CHAINS=4 TOP_CHAINS=17 \
 	  check-reset-x check-flat-timing check-skew check-regfile
 
-# hand-off views of each level: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and constraints
+# hand-off views: the tile's GDS, LEF, late and early Liberty at SS, TT and FF, netlist, SPEF and
+# constraints; the top's GDS, netlist, the sign-off run's SPEF and constraints
 HANDOFF_DIR := build/handoff
-handoff: build/vxu_lane/views/vxu_lane.lef build/vxu/final.gds
+handoff: $(LANE_VIEWS) $(LANE_EARLY_VIEWS) build/vxu/final.gds
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/vxu_lane $(HANDOFF_DIR)/vxu
 	cp build/vxu_lane/views/vxu_lane.lef build/vxu_lane/views/vxu_lane_*.lib build/vxu_lane/views/vxu_lane.gds \
