@@ -207,3 +207,30 @@ test or run that covers it.
      - ``RDFFR`` and ``SETFFR`` are held at issue until every older
        first-fault load has completed.
      - ``+test=loads``
+   * - 21
+     - Flat timing against the tile's views (runs/2026-12-21-early-views.rst)
+     - The tile's Liberty views give each output one clock-to-output arc near
+       its latest path, and the timer uses it for hold too. On the outputs
+       that the lane-enable flop forces to zero the earliest path is up to
+       71.0 ps shorter at FF, so the top read hold from the tiles up to
+       101.7 ps better than flat timing at SS.
+     - high
+     - An early view per corner with each output arc at the earliest arrival
+       (``flow/views_early.tcl``), read with ``read_liberty -min`` by the
+       top's ECO stages; the clock-tree stage keeps its 60 ps margin on the
+       late views.
+     - The flat-against-view comparison of the record, 3.6 ps or less on
+       those outputs with the early views; ``make check-flat-timing``
+   * - 22
+     - Flat timing against the tile's views (runs/2026-12-21-early-views.rst)
+     - The unit's port budgets count from the register that the constraints
+       take as the mean clock arrival: a top register where the tiles are
+       views, a tile register flat. At SS flat timing read 46.0 ps less hold
+       on a load-data input and 29.0 ps less setup on a store-data output
+       than the flow's view-based timing.
+     - low
+     - None so far: sign-off times flat, so its figures stand, and these
+       paths keep wide slack (hold 152.7 ps and setup 554.8 ps or more at SS
+       in the record, top wires left out). The flow's own figures on port
+       paths can be off by this shift.
+     - Sign-off timing; ``make check-flat-timing``
