@@ -203,6 +203,12 @@ if {$hold >= 0 && $electrical == 0} {
   report_checks -path_delay max -group_path_count 200 -format end -slack_max 0 > $reports/eco_setup_endpoints.rpt
   exit
 }
+# Paths into hardened blocks first, to the level's margin for the flat timing that their views do
+# not show, so that eco_fix finds few of them on the new wires
+if {[info exists eco_tile_hold_margin_ps]} {
+  buffer_tile_inputs $eco_tile_hold_margin_ps 3 $tile_hold_buffer $route_hold_setup_reserve_ps eco_tile_hold
+  report_stage "tile input hold cells"
+}
 if {[info exists route_hold_by_pins] && $route_hold_by_pins} {
   buffer_hold_pins $eco_hold_margin_ps 3 $scan_hold_buffer $route_hold_setup_reserve_ps eco_hold
   buffer_hold_endpoints $eco_hold_margin_ps 2 $hold_buffer $hold_setup_reserve_ps 0 eco_hold_pin

@@ -249,9 +249,11 @@ reference register described below.
 
 Inputs from top registers keep the late view's checks: within -15.2 to +3.7 ps
 of flat timing, except ``op_mac_local`` (-12.0 ps at FF, -28.9 ps at SS).
-The ECO's margin for paths into the tiles (``eco_fix_tile_hold_margin_ps``)
-goes from 65 ps, set against the views that had been written without the
-tile's wires, to 35 ps.
+The margin for paths into the tiles goes from 65 ps, set against the views
+that had been written without the tile's wires, to 35 ps
+(``eco_tile_hold_margin_ps``), and the ECO now buffers the tile inputs to it
+before its rerouting, where only ``eco_fix`` did so before, on the new wires
+and with incremental routing.
 
 Load and store buses (``ld_*`` in, ``st_*`` out) run between the unit's pins
 and tile registers, and their port budgets count from the register that the

@@ -33,7 +33,9 @@ set eco_fix_clock_window_ps 90
 # rebuilt tile's views, flat timing of the clock-tree netlist (tiles 0 and 1, top wires left out)
 # read at most 28.9 ps less hold than the views on an input from a top register (op_mac_local at
 # SS; the others within 15.2 ps at SS and 12.0 ps at FF).
-set eco_fix_tile_hold_margin_ps 35
+# The ECO buffers them to this margin before its rerouting, and eco_fix again on the new wires.
+set eco_tile_hold_margin_ps 35
+set eco_fix_tile_hold_margin_ps $eco_tile_hold_margin_ps
 # The stage's threshold swaps keep the worst setup slack to this floor, or to the
 # ECO's own worst if that is lower.
 set eco_fix_setup_floor_ps 10
