@@ -112,8 +112,10 @@ Closed:
 - The tile from synthesis to GDS and SIGNOFF PASS: scan chains stitched by
   location, its own clock tree, routing, an ECO for hold with threshold swaps
   that keep every wire, fill, GDS and the timing views at SS, TT and FF, each
-  written in a session of its own. The scan flush, SLVT and floorplan checks
-  pass on its final database.
+  written in a session of its own, with an early view at each corner whose
+  clock-to-output arcs take the earliest arrival (for hold; the late views'
+  arcs lie near the latest path, runs/2026-12-21-early-views.rst). The scan
+  flush, SLVT and floorplan checks pass on its final database.
 - The top's floorplan at 6:1, its designed clock structure, hold repair with
   the kit's delay cells, global routing without overflow and detailed routing
   with no router marker (pass 15), and an ECO on the extracted wires that
@@ -150,8 +152,11 @@ Open, each also listed in `signoff/pending` where sign-off judges it:
 - The build folder of the recorded runs was lost with its machine. Both
   levels are being built again from the committed files on a machine on
   which the tile's detailed routing took 82 min with 8 threads (23.6 min in
-  the recorded tile run); until that build reaches the sign-off, the figures
-  above are those of the recorded runs.
+  the recorded tile run). The tile is rebuilt and signed off; the top is
+  rebuilt on the corrected views through detailed routing
+  (runs/2026-12-21-rebuild.rst), and its ECO, `eco_fix`, finish and sign-off
+  are still to run, now with the tiles' early views for hold from the ECO on.
+  Until then the top's figures above are those of the recorded runs.
 - Flat clock skew across both levels is 114.8 ps at SS against 100 ps, and
   94.5 ps at FF (`make check-skew` on the sign-off data): the top's
   registers arrive at 664.0 to 778.8 ps at SS, where the ECO expected 677.7
@@ -164,9 +169,12 @@ Open, each also listed in `signoff/pending` where sign-off judges it:
   SS), and the top is being built again on them
   (runs/2026-12-21-rebuild.rst).
 - Flat hold into the tiles misses by 35.6 ps at FF on the load-write
-  controls, while it is met at SS and on the tiles' views, which were timed
-  without wires (above); the other rows
-  that the top launches into a tile now hold +2.7 ps or more at FF.
+  controls in the recorded top, while it is met at SS and on the tiles'
+  views, which were timed without wires (above); the other rows
+  that the top launches into a tile hold +2.7 ps or more at FF. On the
+  rebuilt tile's views, flat timing reads at most 28.9 ps less hold than the
+  views on an input from a top register, and the ECO stages now keep 35 ps
+  on the views there (runs/2026-12-21-early-views.rst).
 - The register slice is not held in four byte columns: one region per byte
   stopped global placement (GPL-0301).
 - Cell counts are over the estimates at both levels (see above).
@@ -211,3 +219,13 @@ Weaknesses found by probes and not covered by a test:
 - Between the fall of `rst_n` and the next `clk` edge, `sts_data` keeps its
   old value while `sts_valid` is already forced low. The interface forces only
   the valid signals at once.
+
+Weaknesses found by analysis and not covered by a check:
+
+- The unit's port budgets count from the register that the constraints take
+  as the mean clock arrival: a top register in the flow, where the tiles are
+  views, and a tile register in sign-off's flat timing. At SS flat timing
+  read 46.0 ps less hold on tile 0's `ld_data[23]` and 29.0 ps less setup on
+  its `st_data[4]` than the flow (runs/2026-12-21-early-views.rst, top wires
+  left out). Sign-off's figures stand; the flow's own figures on the unit's
+  port paths can be off by this shift.
