@@ -133,11 +133,82 @@ floorplan 48 s, global placement 393 s, placement 198 s, clock tree 1,176 s.
   the first views the same steps ended at setup +4.9 ps and hold -8.0 ps).
   The stage's third repair and detailed routing had not run.
 
+Routing on the new views
+------------------------
+
+The stage ran again from ``build/vxu/cts.odb`` in the next session
+(``make top-final THREADS=12``, started 18:48 UTC) and repeated the figures
+above at every step of global routing and its repairs (setup -9.6 ps, hold
+-13.6 ps, 41,023 cells at global-route estimates). Global routing left no
+overflow on any layer (M2 23.5%, M4 20.6% of the resources used). Antenna
+repair found no violation before or after detailed routing.
+
+Detailed routing took 3 h 32 min with 12 threads; the markers after each
+iteration and its time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - markers
+     - 12,558
+     - 1,815
+     - 1,347
+     - 31
+     - 3
+     - 1
+     - 0
+   * - minutes
+     - 85.6
+     - 92.2
+     - 18.4
+     - 8.8
+     - 1.6
+     - 0.6
+     - 5.1
+
+The stage took 13,941 s in all and wrote ``build/vxu/route.odb`` with no
+router marker. The ECO stages' settings had moved out of
+``flow/vxu/backend.tcl`` meanwhile (runs/2026-12-21-early-views.rst), so the
+clock-tree and routing stamps were written again by hand and the two
+databases marked current, as that record says. The ECO started from it at
+22:48 UTC with 14 threads.
+
+ECO on the new views
+--------------------
+
+The ECO (``make top-final THREADS=14`` from ``build/vxu/route.odb``, started
+22:48 UTC) read the tiles' early views for hold
+(runs/2026-12-21-early-views.rst). Its figures before the rerouting, from
+``build/vxu/logs/eco.log``:
+
+- On the extracted wires of the routing: setup -28.2 ps, hold -66.9 ps, 49
+  slew and capacitance violations, 41,023 cells.
+- Clock: 9 nets with sinks over 60 ps of slew at SS got 20 buffers. The flat
+  arrivals of ``clk`` (tile registers at the pins' arrival plus 232.0 to
+  259.2 ps) spread from 666.0 to 802.2 ps at SS (136.1 ps); the first
+  balance put in 7 delay buffers (setup -6.2 ps, hold -73.3 ps), and the
+  second, from 710.4 to 798.9 ps (88.5 ps), 2 more.
+- ``repair_design`` resized 6 cells and put in 97 buffers for 99 slew
+  violations: setup +6.7 ps, hold -73.1 ps, 41,149 cells.
+- 22 tile inputs under 35 ps of hold on the views got a delay cell, and 188
+  endpoints under 10 ps a hold buffer; 210 new cells were legalized.
+
+Every wire was then removed and the top routed again; the session's stop
+ends that routing if it has not finished (about 3.5 hours at the routing
+stage's pace).
+
 Next
 ----
 
-- Route the top on the new views (routing, the ECO, ``eco_fix`` with its
-  incremental routing), finish, and run the whole sign-off and the own
-  checks on the rebuilt tile.
-- Set the tile hold margins and the ECO's tile clock offsets again from the
-  flat checks on that build.
+- The ECO, ``eco_fix``, finish, and the whole sign-off and the own checks of
+  the top on the rebuilt tile.
+- Set the ECO's tile clock offsets (``eco_tile_clock_paths_ps``) again from
+  the flat checks on that build.
