@@ -365,12 +365,12 @@ figure that the stage does not measure.
      - runs/2026-12-21-rebuild.rst
    * - 2026-12-21 top on corrected views
      - vxu
-     - built again from the floorplan on the tile views timed with their wires, through its clock tree; routing not ended when recorded
-     - +3.0 (clock tree, placement estimates)
+     - built again from the floorplan on the tile views timed with their wires, through detailed routing (7 iterations, 3 h 32 min with 12 threads); the ECO's rerouting not ended when recorded
+     - -28.2 (routed, extracted; hold on the tiles' early views)
+     - -46.7
+     - -9.6
+     - -66.9 (routed, early views)
+     - 0 router markers
      - 0
-     - n/m
-     - +8.2
-     - n/m
-     - n/m
-     - 104,536.5
-     - runs/2026-12-21-rebuild.rst
+     - 104,606.1
+     - runs/2026-12-21-rebuild.rst, runs/2026-12-21-early-views.rst
