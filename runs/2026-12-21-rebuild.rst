@@ -175,7 +175,9 @@ iteration and its time:
      - 5.1
 
 The stage took 13,941 s in all and wrote ``build/vxu/route.odb`` with no
-router marker. The ECO stages' settings had moved out of
+router marker. Its picture (``flow/image.tcl`` at ``STAGE=route``, reduced to
+16 colours) is ``runs/vxu_route_rebuild.png``: wires on M4 to M7, the tiles'
+own shapes in the middle row. The ECO stages' settings had moved out of
 ``flow/vxu/backend.tcl`` meanwhile (runs/2026-12-21-early-views.rst), so the
 clock-tree and routing stamps were written again by hand and the two
 databases marked current, as that record says. The ECO started from it at
