@@ -374,3 +374,14 @@ figure that the stage does not measure.
      - 0
      - 104,606.1
      - runs/2026-12-21-rebuild.rst, runs/2026-12-21-early-views.rst
+   * - 2026-12-22 top ECO on corrected views
+     - vxu
+     - ECO with full rerouting (7 iterations, 2 h 15 min with 14 threads), then ``eco_fix`` with incremental routing of its 58 new cells
+     - +4.5 (ECO, extracted)
+     - 0.0
+     - n/m
+     - -67.2 (ECO, extracted, early views; 82 endpoints)
+     - 0 router markers (ECO)
+     - n/m
+     - 104,646.8
+     - runs/2026-12-22-top-eco.rst

@@ -1,0 +1,103 @@
+Top ECO and eco_fix on the corrected tile views
+===============================================
+
+The ECO of the top built on the rebuilt tile's corrected views
+(runs/2026-12-21-rebuild.rst) was stopped with its session in its rerouting.
+It ran again from ``build/vxu/route.odb`` with the Makefile's command,
+``make top-final THREADS=14``, started 00:48 UTC, which went on to
+``eco_fix`` and finish. Figures from ``build/vxu/logs/eco.log`` and
+``build/vxu/logs/eco_fix.log``; SS setup, hold at SS and FF in the flow's
+mode, hold from the tiles on their early views.
+
+ECO
+---
+
+Its steps before the rerouting repeated those of the stopped run figure for
+figure (runs/2026-12-21-rebuild.rst): on the extracted wires setup -28.2 ps,
+hold -66.9 ps, 49 slew and capacitance violations; 20 clock slew buffers;
+clock balance from 666.0 to 802.2 ps at SS to 710.4 to 798.9 ps expected
+(9 delay buffers in two passes); ``repair_design`` 97 buffers, setup
++6.7 ps; 22 tile-input delay cells and 188 hold buffers, 210 cells
+legalized.
+
+The full rerouting took 2 h 15 min with 14 threads (the stopped run's first
+iteration had taken 63 min beside a one-thread CI run, this one's 49 min):
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - markers
+     - 12,518
+     - 1,729
+     - 1,175
+     - 48
+     - 1
+     - 1
+     - 0
+   * - minutes
+     - 49.2
+     - 62.7
+     - 13.2
+     - 8.5
+     - 1.0
+     - 0.1
+     - 0.7
+
+On the new wires, extracted: setup +4.5 ps, hold -67.2 ps, 41,359 cells,
+104,646.8 um2 of cells; the stage took 8,657 s. 82 hold endpoints miss
+(``build/vxu/reports/eco_hold_endpoints.rpt``), the worst -67.2 ps into
+``u_network.in_data[244]/D``, then -40.5 ps into the scan input of
+``in_data[281]``, and the scan inputs of ``u_network.gen_out[2]``'s
+registers from -26.1 ps.
+
+The rerouting moved the clock: ``eco_fix`` reads the flat arrivals of
+``clk`` at 683.0 to 805.3 ps at SS where the ECO expected 720.4 to 798.9 ps
+before the rerouting, the earliest now the registers of
+``u_network.gen_out[7]`` and the latest those of ``u_network.in_data``. The
+rerouting lays every clock wire again after the balance, so the balance
+cannot hold to the few ps that it was set on.
+
+eco_fix
+-------
+
+Read on the ECO's extracted parasitics: setup -14.8 ps, hold -67.2 ps, 11
+slew and capacitance violations (the setup figure is read with the early
+views in, against +4.5 ps in the ECO's own last report).
+
+- Hold swaps on capture-only clock cells: 38 cells to SLVT, hold from
+  -67.2 ps (TNS -539.8 after the first) to -9.7 ps, setup -0.3 ps.
+- Slew swaps: 7 drivers to SLVT, 11 to 2 violations.
+- Clock trim: 2 swaps, flat arrivals 683.0 to 799.7 ps at SS (116.8 ps);
+  5 delay buffers at the earliest branches, 711.9 to 799.7 ps expected;
+  setup +2.5 ps, hold -28.3 ps on the new nets' estimates.
+- One slew buffer (``_34610_/A2``, 336.4 ps); the other pin's net,
+  ``eco_fix_slew_net_025084`` of ``_34633_/A2``, has no routed wire and was
+  left.
+- 7 tile-input delay cells (under 35 ps on the views) and 45 hold buffers
+  (under 3 ps): 58 new cells, each kept one site from its neighbours, hold
+  +3.3 ps on the changed nets' estimates.
+- Incremental global and detailed routing of the nets that the new cells
+  cut. The detailed router's iterations each worked over the whole die: the
+  first took 70 min with 14 threads and ended with 1,613 markers, the second
+  about 75 min. The stage was still routing when this record was
+  written (05:45 UTC).
+
+Next
+----
+
+- Finish, then the whole sign-off and the own checks on this database.
+- Keep the clock's wires through the ECO's rerouting, or balance after it:
+  the full rerouting moved the flat arrivals by up to 37 ps here (the
+  earliest from 720.4 ps expected to 683.0 ps) and 20 ps on pass 15, so a
+  balance before it cannot hold a window of a few ps.
+- Measure the tiles' clock offsets on this build (``eco_tile_clock_paths_ps``,
+  232.0 to 259.2 ps from pass 15) with the flat skew check, against the
+  237.8 to 256.8 ps that the rebuilt tile reads alone.

@@ -154,9 +154,16 @@ Open, each also listed in `signoff/pending` where sign-off judges it:
   which the tile's detailed routing took 82 min with 8 threads (23.6 min in
   the recorded tile run). The tile is rebuilt and signed off; the top is
   rebuilt on the corrected views through detailed routing
-  (runs/2026-12-21-rebuild.rst), and its ECO, `eco_fix`, finish and sign-off
-  are still to run, now with the tiles' early views for hold from the ECO on.
-  Until then the top's figures above are those of the recorded runs.
+  (runs/2026-12-21-rebuild.rst), its ECO and `eco_fix`
+  (runs/2026-12-22-top-eco.rst). `eco_fix` was routing its 58 new cells at this writing. Its sign-off is still to
+  run; until then the top's figures above are those of the recorded runs.
+- The ECO lays every wire again after its clock balance and hold cells: on
+  the rebuilt top its rerouting moved the flat `clk` arrivals from the
+  expected 720.4 to 798.9 ps to 683.0 to 805.3 ps at SS and left hold at
+  -67.2 ps on 82 endpoints, which `eco_fix` repairs with threshold swaps,
+  clock delay steps and hold cells whose nets alone are routed again
+  (runs/2026-12-22-top-eco.rst). Detailed routing that keeps the other wires
+  took as long on this machine as a full rerouting.
 - Flat clock skew across both levels is 114.8 ps at SS against 100 ps, and
   94.5 ps at FF (`make check-skew` on the sign-off data): the top's
   registers arrive at 664.0 to 778.8 ps at SS, where the ECO expected 677.7
