@@ -85,15 +85,51 @@ views in, against +4.5 ps in the ECO's own last report).
   (under 3 ps): 58 new cells, each kept one site from its neighbours, hold
   +3.3 ps on the changed nets' estimates.
 - Incremental global and detailed routing of the nets that the new cells
-  cut. The detailed router's iterations each worked over the whole die: the
-  first took 70 min with 14 threads and ended with 1,613 markers, the second
-  about 75 min. The stage was still routing when this record was
-  written (05:45 UTC).
+  cut. The detailed router's iterations each worked over the whole die
+  where they ran: 2 h 33 min with 14 threads in all, no DRT-1231 (the
+  access-point error of the first try on pass 15):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - iteration
+       - 0
+       - 1
+       - 2
+       - 3
+       - 4
+     * - markers
+       - 1,613
+       - 1,158
+       - 1,148
+       - 8
+       - 0
+     * - minutes
+       - 70.2
+       - 64.3
+       - 8.9
+       - 8.9
+       - 1.0
+
+- On the new wires, extracted: setup +6.9 ps, hold +1.2 ps, no setup or
+  hold endpoint under zero (``eco_fix_setup_endpoints.rpt``,
+  ``eco_fix_hold_endpoints.rpt``); one slew pin over 320 ps at SS,
+  ``u_network.gen_out[0].word[8]/D`` at 320.06 ps (``eco_fix_drv.rpt``), no
+  capacitance pin. Flat ``clk`` arrivals 707.3 to 792.1 ps at SS (84.8 ps),
+  with the tiles' registers at their pins' arrival plus 232.0 to 259.2 ps.
+  41,417 cells, 104,652.8 um2; the 47 threshold swaps written to
+  ``build/vxu/eco_fix.odb``. The stage took 10,056 s.
+- Finish (fill, GDS) 111 s. Its picture (``flow/image.tcl`` at
+  ``STAGE=final``, reduced to 16 colours) is ``runs/vxu_rebuild_final.png``.
+
+The whole sign-off, ``signoff run signoff/vxu.toml -j 11 --record``, started
+on these final files at 06:05 UTC; it had not ended when this record was
+written.
 
 Next
 ----
 
-- Finish, then the whole sign-off and the own checks on this database.
+- The whole sign-off and the own checks on this database.
 - Keep the clock's wires through the ECO's rerouting, or balance after it:
   the full rerouting moved the flat arrivals by up to 37 ps here (the
   earliest from 720.4 ps expected to 683.0 ps) and 20 ps on pass 15, so a

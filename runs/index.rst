@@ -376,12 +376,12 @@ figure that the stage does not measure.
      - runs/2026-12-21-rebuild.rst, runs/2026-12-21-early-views.rst
    * - 2026-12-22 top ECO on corrected views
      - vxu
-     - ECO with full rerouting (7 iterations, 2 h 15 min with 14 threads), then ``eco_fix`` with incremental routing of its 58 new cells
-     - +4.5 (ECO, extracted)
+     - ECO with full rerouting (7 iterations, 2 h 15 min with 14 threads), ``eco_fix`` with incremental routing of its 58 new cells (5 iterations, 2 h 33 min), finish; hold -67.2 ps on 82 endpoints after the ECO
+     - +6.9 (``eco_fix``, extracted)
      - 0.0
      - n/m
-     - -67.2 (ECO, extracted, early views; 82 endpoints)
-     - 0 router markers (ECO)
+     - +1.2 (``eco_fix``, extracted, early views)
+     - 0 router markers
      - n/m
-     - 104,646.8
+     - 104,652.8
      - runs/2026-12-22-top-eco.rst

@@ -143,20 +143,19 @@ Open, each also listed in `signoff/pending` where sign-off judges it:
   without losing hold elsewhere. Slew: 3 pins over 320 ps at SS (the worst 427.2 ps, an OAI21x1
   into tile 5's `mask_mac[1]`) and 1 at TT (325.9 ps). Their drivers' SLVT
   twins do not bring them under the limit, and a buffer needs new wires.
-  `eco_fix` now routes its new cells at the top (`eco_fix_routing`): a trial
-  before routing put in 38 cells and left no hold, slew or capacitance miss
-  on the changed nets' estimates, but its run was stopped with its machine in
-  the second iteration of detailed routing, which starts from about 1,700
-  markers that a fresh routing session reads in the saved wires
-  (runs/2026-12-21-top-eco-fix-routed.rst); its result is not known.
+  `eco_fix` now routes its new cells at the top (`eco_fix_routing`); on pass
+  15 its run was stopped with its machine (runs/2026-12-21-top-eco-fix-routed.rst),
+  and on the rebuilt top it ended with no router marker (below).
 - The build folder of the recorded runs was lost with its machine. Both
   levels are being built again from the committed files on a machine on
   which the tile's detailed routing took 82 min with 8 threads (23.6 min in
   the recorded tile run). The tile is rebuilt and signed off; the top is
   rebuilt on the corrected views through detailed routing
   (runs/2026-12-21-rebuild.rst), its ECO and `eco_fix`
-  (runs/2026-12-22-top-eco.rst). `eco_fix` was routing its 58 new cells at this writing. Its sign-off is still to
-  run; until then the top's figures above are those of the recorded runs.
+  (runs/2026-12-22-top-eco.rst). `eco_fix` routed its 58 new cells to no router marker: setup +6.9 ps,
+  hold +1.2 ps and one slew pin at 320.06 ps on its extracted wires, flat
+  `clk` arrivals 707.3 to 792.1 ps at SS (picture: runs/vxu_rebuild_final.png). Its sign-off had not ended at
+  this writing; until then the top's figures above are those of the recorded runs.
 - The ECO lays every wire again after its clock balance and hold cells: on
   the rebuilt top its rerouting moved the flat `clk` arrivals from the
   expected 720.4 to 798.9 ps to 683.0 to 805.3 ps at SS and left hold at
