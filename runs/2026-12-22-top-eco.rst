@@ -122,9 +122,22 @@ views in, against +4.5 ps in the ECO's own last report).
 - Finish (fill, GDS) 111 s. Its picture (``flow/image.tcl`` at
   ``STAGE=final``, reduced to 16 colours) is ``runs/vxu_rebuild_final.png``.
 
+Own checks on the final databases (``make -k check-scan-top check-slvt
+check-floorplan-top`` with the rebuilt tile's and this top's final
+databases, ``TOP_CHAINS=17``), beside the sign-off run:
+
+- ``check-scan-top``: PASS, 17 chains of 96 to 2,089 flops, 33,519 in all,
+  2,217 shift cycles, the tiles as shift models from their chain list.
+- ``check-slvt``: PASS, tile 487 of 28,600 cells (1.7%), top 233 of 35,249
+  (0.7%), whole 8,025 of 492,849 (1.6%).
+- ``check-floorplan-top``: PASS, 1,555 ports on their edges, 17 chains of
+  96 to 285 top flops, 4,655 of 4,655 top scan flops on a chain.
+
 The whole sign-off, ``signoff run signoff/vxu.toml -j 11 --record``, started
-on these final files at 06:05 UTC; it had not ended when this record was
-written.
+on these final files at 06:05 UTC. By 06:27 UTC lock, size, structure,
+design, rtl, mutants (the same two survivors of the top), placement and
+grid had passed; the run had not ended when this record was written and is
+not recorded here.
 
 Next
 ----
