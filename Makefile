@@ -44,7 +44,7 @@ endef
 
 # stages of one level
 # $(1) short name, $(2) design, $(3) rtl, $(4) sdc, $(5) extra inputs of every stage from the floorplan,
-# $(6) extra inputs of the ECO stages
+# $(6) extra inputs of the ECO stages, $(7) the stage whose database finish reads (eco_fix where empty)
 define level_rules
 $(1)_ENV = DESIGN=$(2) BUILD_DIR=build/$(2) FLOW_DIR=flow THREADS=$(THREADS) \
   KIT_LIB_DIR=$(KIT_LIB_DIR) SDC=$(4) YOSYS_MAX_THREADS=$(THREADS)
@@ -133,13 +133,13 @@ build/$(2)/eco_fix.odb: build/$(2)/stamps/eco_fix.sha
 	rm -f $$@
 	$$(call run_stage,build/$(2),eco_fix,CORNERS="SS FF" $$($(1)_OPENROAD) flow/eco_fix.tcl)
 
-build/$(2)/stamps/finish.sha: FORCE build/$(2)/eco_fix.odb $(5)
-	@$(STAMP) $$@ build/$(2)/eco_fix.odb $(4) flow/finish.tcl flow/gds.py \
+build/$(2)/stamps/finish.sha: FORCE build/$(2)/$(or $(7),eco_fix).odb $(5)
+	@$(STAMP) $$@ build/$(2)/$(or $(7),eco_fix).odb $(4) flow/finish.tcl flow/gds.py \
 	  $(FLOW_COMMON) flow/$(2)/settings.tcl flow/$(2)/backend.tcl $(5)
 
 build/$(2)/final.odb build/$(2)/final.gds build/$(2)/final.def build/$(2)/final.v &: build/$(2)/stamps/finish.sha
 	rm -f build/$(2)/final.odb build/$(2)/final.gds build/$(2)/final.def build/$(2)/final.v
-	$$(call run_stage,build/$(2),finish,$$($(1)_OPENROAD) flow/finish.tcl)
+	$$(call run_stage,build/$(2),finish,FINISH_FROM=$(or $(7),eco_fix) $$($(1)_OPENROAD) flow/finish.tcl)
 
 # the gui draws only on a display, so the picture is taken under xvfb
 build/$(2)/place.png build/$(2)/final.png: build/$(2)/%.png: build/$(2)/%.odb flow/image.tcl
@@ -183,8 +183,22 @@ $(LANE_EARLY_VIEWS) &: build/vxu_lane/stamps/views_early.sha
 	$(call run_stage,build/vxu_lane,views_early_tt,CORNER=TT $(lane_OPENROAD) flow/views_early.tcl)
 	$(call run_stage,build/vxu_lane,views_early_ff,CORNER=FF $(lane_OPENROAD) flow/views_early.tcl)
 
-$(eval $(call level_rules,top,vxu,$(TOP_RTL),$(TOP_SDC),$(LANE_VIEWS),$(LANE_EARLY_VIEWS)))
+$(eval $(call level_rules,top,vxu,$(TOP_RTL),$(TOP_SDC),$(LANE_VIEWS),$(LANE_EARLY_VIEWS),eco_trim))
 top: top-place
+
+# The top's last electrical misses on eco_fix's routed database, by threshold swaps that keep every
+# wire (eco_trim.tcl); finish reads its database.
+.PHONY: top-eco-trim
+top-eco-trim: build/vxu/eco_trim.odb
+
+build/vxu/stamps/eco_trim.sha: FORCE build/vxu/eco_fix.odb $(LANE_VIEWS) $(LANE_EARLY_VIEWS)
+	@$(STAMP) $@ build/vxu/eco_fix.odb build/vxu/eco_fix.spef $(TOP_SDC) flow/eco_trim.tcl flow/eco_procs.tcl \
+	  flow/stage_report.tcl flow/early_views.tcl $(FLOW_COMMON) flow/vxu/settings.tcl flow/vxu/backend.tcl \
+	  $(wildcard flow/vxu/tile_view.tcl flow/vxu/eco_settings.tcl) $(LANE_VIEWS) $(LANE_EARLY_VIEWS)
+
+build/vxu/eco_trim.odb: build/vxu/stamps/eco_trim.sha
+	rm -f $@
+	$(call run_stage,build/vxu,eco_trim,CORNERS="SS FF" $(top_OPENROAD) flow/eco_trim.tcl)
 
 FORCE:
 

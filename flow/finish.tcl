@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/session.tcl
 
-read_db $build/eco_fix.odb
+# the last ECO stage's database: eco_fix, or eco_trim where a level has it (Makefile, FINISH_FROM)
+read_db $build/[expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "eco_fix"}].odb
 
 # fill every row
 # Decaps draw M1 beside their rails, which the router never saw, so only plain fillers go in after

@@ -150,3 +150,56 @@ Next
 - Measure the tiles' clock offsets on this build (``eco_tile_clock_paths_ps``,
   232.0 to 259.2 ps from pass 15) with the flat skew check, against the
   237.8 to 256.8 ps that the rebuilt tile reads alone.
+
+Sign-off on the rebuilt top (second run)
+----------------------------------------
+
+The first sign-off run on these final files ended with its session. It ran
+again, ``signoff run signoff/vxu.toml -j 12 --record``, 06:39 to about
+08:40 UTC (log ``build/lead/signoff_top.log``), and wrote
+``runs/signoff.csv``:
+
+- SIGNOFF FAIL: 26 checks passed; failed ``slack`` (only because the
+  pending row ``vxu:slack`` no longer covers a miss: setup and hold are met
+  in both modes at every corner, setup +6.869 ps, hold +1.237 ps) and
+  ``clocks`` (3 of 4,729 clock pins over the 60 ps clock-pin slew limit at
+  TT, the worst ``u_network.gen_out[1].word[29]/CLK`` at 60.342 ps); open
+  ``electrical`` (1 pin over the 320 ps slew limit at SS,
+  ``u_network.gen_out[0].word[8]/D`` at 320.1 ps). drc, routing, grid,
+  power (145.07 mW), parasitics, sdc, corners, levels and goals passed.
+- The pending row ``vxu:slack`` is removed; ``vxu:electrical`` carries the
+  one slew pin and a new row ``vxu:clocks`` the clock-pin slew at TT.
+
+Own checks on this run's netlists and parasitics (``make -k -j3 check-skew
+check-flat-timing check-regfile STA_DIR=build/lead/sta0622 STA_THREADS=1
+FLAT_TIMING_STRICT=0``):
+
+- ``check-skew``: FAIL, 113.4 ps at SS (80.9 ps at FF) against the 100 ps
+  target. Without the 64 scan lockup latches the flops span 707.3 to
+  792.1 ps (84.8 ps); the latches are timed on their falling edge, which
+  reaches the same leaf about 55 ps after the rising edge (scan_lockup_4_2
+  to 7_2 at 820.7 ps beside scat_we[4..6] at 765 ps on the same leaf
+  net). Not repaired.
+- ``check-flat-timing`` (reported only): SS setup -14.3 ps on 10
+  endpoints, all on the load return input into tile 7
+  (``ld_data[239]`` to ``load_l0[15]``, behind three top hold cells), hold
+  +27.0 ps; FF setup +133.1 ps, hold +1.2 ps (the FF hold miss of pass 15
+  on the load-write controls is gone).
+- ``check-regfile``: 16 tiles, 8 ports at SS and FF, reports written.
+
+eco_trim
+--------
+
+A new scripted stage after ``eco_fix`` on the top (``flow/eco_trim.tcl``,
+``make top-eco-trim``), threshold swaps only, so no wire moves: for a slew
+pin whose driver is already SLVT, the cells at the driver's inputs go to
+their SLVT twins one at a time, each kept only where the pin's slew falls,
+hold's total negative slack does not fall and setup stays at the floor. Its
+first run (86 s) swapped ``place14455`` and read the pin at 319.80 ps on
+eco_fix's parasitics, setup +6.9 ps, hold +1.2 ps unchanged. That run
+printed its figures scaled by 1e12 (the property is already in ps), which
+the committed script no longer does; the committed script has not run
+again. finish now reads eco_trim's database; the top's finish and sign-off
+have not run on it. The tile's finish stamp was written again by hand
+after ``flow/finish.tcl`` gained the stage choice, which leaves the tile's
+own finish unchanged (it still reads eco_fix).
