@@ -154,8 +154,12 @@ Open, each also listed in `signoff/pending` where sign-off judges it:
   (runs/2026-12-21-rebuild.rst), its ECO and `eco_fix`
   (runs/2026-12-22-top-eco.rst). `eco_fix` routed its 58 new cells to no router marker: setup +6.9 ps,
   hold +1.2 ps and one slew pin at 320.06 ps on its extracted wires, flat
-  `clk` arrivals 707.3 to 792.1 ps at SS (picture: runs/vxu_rebuild_final.png). Its sign-off had not ended at
-  this writing; until then the top's figures above are those of the recorded runs.
+  `clk` arrivals 707.3 to 792.1 ps at SS (picture: runs/vxu_rebuild_final.png). Its sign-off run
+  (runs/2026-12-22-top-eco.rst, runs/signoff.csv) ends SIGNOFF FAIL: setup +6.9 ps and hold +1.2 ps are met in
+  both modes at every corner; open are one 320.1 ps slew pin at SS and 3 clock pins at 60.3 ps (60 ps limit) at
+  TT, and the flat skew check reads 113.4 ps at SS with the scan lockup latches (84.8 ps on the flops). The
+  swap-only eco_trim stage added after it has not yet gone through finish and sign-off. The targets table above
+  still gives the recorded pass 15 figures where this run has none.
 - The ECO lays every wire again after its clock balance and hold cells: on
   the rebuilt top its rerouting moved the flat `clk` arrivals from the
   expected 720.4 to 798.9 ps to 683.0 to 805.3 ps at SS and left hold at
