@@ -198,7 +198,7 @@ build/vxu/stamps/eco_trim.sha: FORCE build/vxu/eco_fix.odb $(LANE_VIEWS) $(LANE_
 
 build/vxu/eco_trim.odb: build/vxu/stamps/eco_trim.sha
 	rm -f $@
-	$(call run_stage,build/vxu,eco_trim,CORNERS="SS FF" $(top_OPENROAD) flow/eco_trim.tcl)
+	$(call run_stage,build/vxu,eco_trim,CORNERS="SS TT FF" $(top_OPENROAD) flow/eco_trim.tcl)
 
 FORCE:
 

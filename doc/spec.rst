@@ -616,7 +616,13 @@ of every tile. Each tile pin is reached earlier than the top's registers by
 the tile's own insertion delay, so the registers of all tiles and of the top
 are clocked together. The skew across all of them must be within 100 ps. The
 sign-off measures skew within one level only, so a project script measures
-it flat across both levels.
+it flat across both levels. Skew there is the spread of one edge of ``clk``
+(rising, then falling) over every register clock pin of both levels, the
+scan lockup latches included; each pin's arrival is the midpoint of its early
+and late arrival. The latches open on the falling edge and the flops capture
+on the rising one, and the tree's fall delays run longer than its rise delays,
+so the spread of each pin's own triggering edge holds that difference as well:
+the script reports it beside the skew, not as it.
 
 Inside a tile the clock pin feeds the lane clock gate, which is closed while
 the lane is disabled, and an ungated branch that clocks the lane-enable flop.

@@ -101,6 +101,119 @@ if {$electrical > 0} {
   swap_slew_inputs $eco_fix_setup_floor_ps $limit $eco_trim_slew_margin_ps
   report_stage "slew swaps"
 }
+
+# Clock-pin slew at TT
+# The sign-off bounds the slew at every clock pin (register clock pins and the tiles' clk pins) at
+# the typical corner by 60 ps, a bound that neither the constraints nor the clock repair at SS carry.
+# On the rebuilt top's eco_fix the sign-off read 3 of 4,729 such pins over it, the worst at
+# 60.342 ps, all loads of one leaf net. The stage loads TT beside SS and FF (the Makefile sets
+# CORNERS) and swaps the leaf net's driver, then the cell that drives it, to the SLVT twin, keeping
+# each swap only where the pin's slew at TT falls, hold's total negative slack does not fall and
+# setup stays at the floor.
+set clock_pin_slew_limit_ps 60.0
+set eco_trim_clock_slew_margin_ps 1.5
+if {[lsearch $corners TT] < 0} {
+  error "eco_trim: the TT corner is not loaded (CORNERS=$corners)"
+}
+proc clock_sink_pins {} {
+  set pins [all_registers -clock_pins]
+  foreach cell [get_cells -filter "ref_name == vxu_lane"] {
+    set pin [$cell find_pin clk]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "eco_trim: no clk pin on [get_full_name $cell]"
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+proc tt_slew_ps {pin} {
+  sta::redirect_string_begin
+  report_slews -corner TT -digits 3 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\^ ([-0-9.]+):([-0-9.]+) v ([-0-9.]+):([-0-9.]+)} $text -> rise_min rise_max fall_min fall_max]} {
+    error "eco_trim: unparsed slew report at [get_full_name $pin]: $text"
+  }
+  return [expr {max($rise_max, $fall_max)}]
+}
+proc clock_slew_violators {limit_ps} {
+  set over {}
+  set pins [clock_sink_pins]
+  foreach pin $pins {
+    set slew [tt_slew_ps $pin]
+    if {$slew > $limit_ps} {
+      lappend over [get_full_name $pin] $slew
+    }
+  }
+  puts [format "eco_trim: %d clock pins, %d over %.2f ps at TT" [llength $pins] [expr {[llength $over] / 2}] $limit_ps]
+  return $over
+}
+proc swap_clock_slew {setup_floor_ps limit_ps margin_ps} {
+  set floor [expr {min([sta::worst_slack -max], $setup_floor_ps)}]
+  set target [expr {$limit_ps - $margin_ps}]
+  set count 0
+  set tried {}
+  foreach {name slew} [clock_slew_violators $target] {
+    if {[tt_slew_ps [get_pins $name]] <= $target} {
+      continue
+    }
+    set pin [get_pins $name]
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      puts "eco_trim: $name has [llength $drivers] drivers, left"
+      continue
+    }
+    # the leaf driver first, then the cells that drive its inputs
+    set driver [get_cells -of_objects [lindex $drivers 0]]
+    set candidates [list [get_full_name $driver]]
+    foreach input [get_pins -of_objects $driver -filter "direction == input"] {
+      foreach source [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"] {
+        if {![$source is_top_level_port]} {
+          lappend candidates [get_full_name [get_cells -of_objects $source]]
+        }
+      }
+    }
+    foreach inst $candidates {
+      if {[tt_slew_ps [get_pins $name]] <= $target} {
+        break
+      }
+      if {[dict exists $tried $inst]} {
+        continue
+      }
+      dict set tried $inst 1
+      set before [tt_slew_ps [get_pins $name]]
+      set tns [sta::total_negative_slack -min]
+      set master [swap_master $inst SL]
+      if {$master eq ""} {
+        continue
+      }
+      set after [tt_slew_ps [get_pins $name]]
+      if {$after < $before - 0.05 && [sta::total_negative_slack -min] >= $tns - 0.01
+          && [sta::worst_slack -max] >= $floor} {
+        lappend ::swaps $inst [[[[ord::get_db_block] findInst $inst] getMaster] getName]
+        incr count
+        puts [format "eco_trim: swap %s to SL for %s, TT clock-pin slew %.3f to %.3f ps" $inst $name $before $after]
+      } else {
+        [[ord::get_db_block] findInst $inst] swapMaster [[ord::get_db] findMaster $master]
+        puts [format "eco_trim: swap %s to SL for %s undone (TT slew %.3f to %.3f ps)" $inst $name $before $after]
+      }
+    }
+    puts [format "eco_trim: %s TT clock-pin slew %.3f to %.3f ps" $name $slew [tt_slew_ps [get_pins $name]]]
+  }
+  puts "eco_trim: clock slew swaps: $count"
+  return $count
+}
+if {[llength [clock_slew_violators [expr {$clock_pin_slew_limit_ps - $eco_trim_clock_slew_margin_ps}]]]} {
+  swap_clock_slew $eco_fix_setup_floor_ps $clock_pin_slew_limit_ps $eco_trim_clock_slew_margin_ps
+  report_stage "clock slew swaps"
+}
+set clock_over [clock_slew_violators $clock_pin_slew_limit_ps]
+set out [open $reports/eco_trim_clock_slew.rpt w]
+puts $out "Clock pins over the $clock_pin_slew_limit_ps ps clock-pin slew limit at TT after eco_trim"
+foreach {name slew} $clock_over {
+  puts $out [format "%-60s %.3f" $name $slew]
+}
+close $out
+
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_trim_drv.rpt
 report_checks -path_delay min -group_path_count 200 -format end -slack_max 0 > $reports/eco_trim_hold_endpoints.rpt
 report_checks -path_delay max -group_path_count 200 -format end -slack_max 0 > $reports/eco_trim_setup_endpoints.rpt
