@@ -385,3 +385,25 @@ figure that the stage does not measure.
      - n/m
      - 104,652.8
      - runs/2026-12-22-top-eco.rst
+   * - 2026-12-22 top sign-off on corrected views
+     - vxu
+     - whole ``signoff run`` on the final files after ``eco_fix``: SIGNOFF FAIL, 26 checks passed; clock-pin slew at TT 60.342 ps on 3 of 4,729 pins (60 ps limit), one data pin at 320.1 ps at SS (320 ps limit)
+     - +6.869 (sign-off, every mode and corner)
+     - 0.0
+     - n/m
+     - +1.237 (sign-off, every mode and corner)
+     - clean on the windows drawn
+     - n/m
+     - n/m
+     - runs/2026-12-22-top-eco.rst
+   * - 2026-12-22 tile, third build
+     - vxu_lane
+     - synthesis to views again from the committed files on a new machine; every flow figure repeats the previous build's
+     - -16.9 (ECO, flow's mode; shift paths)
+     - -36.1
+     - -5.7
+     - +7.1
+     - 0 router markers
+     - 0
+     - 3,374.2
+     - runs/2026-12-22-rebuild.rst

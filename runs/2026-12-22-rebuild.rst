@@ -1,0 +1,40 @@
+Both levels built a third time, eco_trim at TT, sign-off
+========================================================
+
+The build folder did not survive a second change of machine, so both levels
+are built again from the committed files with the Makefile's commands, as in
+runs/2026-12-21-rebuild.rst: ``make lane-final lane-views THREADS=8`` (the
+top's synthesis beside it with 4 threads), then ``make top-route
+THREADS=12`` and ``make top-final THREADS=14``. The machine has 15 cores of
+an AMD EPYC.
+
+Before the build, the continuous-integration command ran on a clone of
+commit 010fb9a with an empty ``HOME`` (``THREADS=3``): PASS in 950 s.
+
+Tile
+----
+
+Stage times (wall clock, 8 threads): synthesis 14 s, floorplan 5 s, global
+placement 79 s, placement 32 s, clock tree 110 s, routing 2,272 s, ECO
+2,368 s, ``eco_fix`` 28 s, finish 13 s, the three timing views 21 to 26 s
+and the three early views 15 to 16 s each: about 2.3 times as fast as the
+previous machine (routing 5,253 s, ECO 4,598 s there).
+
+Every figure of the flow repeats the previous build's
+(runs/2026-12-21-rebuild.rst): routed and extracted setup +6.1 ps and hold
+-17.1 ps; after the ECO's rerouting setup -36.8 ps and hold +13.9 ps; 26
+threshold swaps, then setup -16.9 ps (TNS -36.1 ps, the scan inputs that the
+sign-off times in ``shift``) and hold +7.1 ps; ``eco_fix`` found nothing to
+do; 29,766 cells, 3,374.2 um2.
+
+Tile sign-off
+-------------
+
+``signoff run signoff/vxu_lane.toml -j 3 --record`` on the third build's
+final files (log ``build/lead/signoff_lane.log``, 1,491 s beside the top's
+stages) ends SIGNOFF PASS, 26 checks passed. Its figures are those of the
+previous build's sign-off, and ``runs/signoff.csv`` did not change: setup
++5.358 ps, hold +6.955 ps, 8.5934 mW on the bench workload, 3,340.2 um2 of
+cells, 155,970 um of wire, 26,401 cells after synthesis. drc ran its deck on
+36 of the die's 66 windows (11,280 markers in 11 rules that stock blocks
+break too, not judged); mutants: the same survivors.
