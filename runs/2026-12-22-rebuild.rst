@@ -38,3 +38,31 @@ previous build's sign-off, and ``runs/signoff.csv`` did not change: setup
 cells, 155,970 um of wire, 26,401 cells after synthesis. drc ran its deck on
 36 of the die's 66 windows (11,280 markers in 11 rules that stock blocks
 break too, not judged); mutants: the same survivors.
+
+Top
+---
+
+Stage times: synthesis 19 s (4 threads, beside the tile), then with 12
+threads floorplan 36 s, global placement 177 s, placement 99 s, clock tree
+546 s, routing 6,706 s (detailed routing in seven iterations, 12,558,
+1,815, ... 3, 1, 0 markers as in the previous build), route report 56 s.
+
+The figures repeat the previous build's (runs/2026-12-21-rebuild.rst):
+after the tree's timing repair setup +3.0 ps and hold +8.2 ps, 40,392
+cells; at global route after its repairs setup -9.6 ps and hold -13.6 ps,
+41,023 cells, no overflow on any layer (M2 23.5%, M4 20.6% of the resources
+used); routed and extracted setup -28.2 ps and hold -23.8 ps (late views;
+the ECO reads hold on the tiles' early views), no router marker.
+
+The tile's own checks on its final database (``make -k check-scan-lane
+check-floorplan-lane`` with ``LANE_SCAN_ODB`` and ``LANE_PLACED_ODB`` at
+``build/vxu_lane/final.odb``, ``LANE_CHAINS=4``): scan flush PASS, 4 chains
+of 451 flops, 1,804 in all, 579 shift cycles; floorplan PASS, 56.3% of the
+core in cells (plan 52% +- 5), 239 of 239 ports on their edges.
+
+The top's ECO (``make top-final THREADS=14``, from 18:44 UTC) again read
+the same figures before its rerouting: flat ``clk`` arrivals 710.4 to
+798.9 ps at SS after the second balance pass, 2 delay buffers, setup +6.7 ps
+and hold -73.1 ps after the electrical repair, 22 tile inputs under 35 ps of
+hold on the views given a delay cell. Its full rerouting's first two
+iterations left 12,518 and 1,729 markers.

@@ -16,13 +16,14 @@ MAC and pipeline around it (tile sign-off run of 2026-12-20, lane 10 ECO in
 runs/index.rst).
 
 **The design is not signed off.** The tile's whole `signoff run` ends
-SIGNOFF PASS, again on the tile built anew from the committed files
-(runs/2026-12-21-rebuild.rst). The top (pass 15 with its second ECO and the `eco_fix` swaps)
-is routed with no router marker and has a GDS and a whole sign-off run, which
-ends SIGNOFF OPEN (not signed off) on one hold endpoint (-2.2 ps at FF in
-shift) and four slew pins (three at SS, one at TT; status below); setup, hold
-in func, the clock checks and 27 checks in all pass. The flat clock skew across both levels misses the 100 ps target
-at SS (114.8 ps) and meets it at FF (94.5 ps).
+SIGNOFF PASS, again on the tile built a third time from the committed files
+on a new machine, with the same figures (runs/2026-12-22-rebuild.rst). The
+top's last whole sign-off run (runs/2026-12-22-top-eco.rst) ends SIGNOFF
+FAIL: setup (+6.9 ps) and hold (+1.2 ps) are met in both modes at every
+corner, and 26 checks pass; 3 of 4,729 clock pins are at 60.3 ps against the
+60 ps clock-pin slew bound at TT, and one data pin at 320.1 ps against the
+320 ps slew limit at SS. The swap-only `eco_trim` stage now addresses both;
+the top is being built again with it (status below).
 
 ![Routed top](runs/vxu_final.png)
 
@@ -135,65 +136,46 @@ Closed:
   each with a self-test on bad inputs.
 
 Open, each also listed in `signoff/pending` where sign-off judges it:
-- Top hold: one endpoint misses by 2.2 ps at FF in shift, the scan input of
-  `u_network.in_data[283]` from `in_data[287]`. The ECO's full rerouting
-  moved it and three others by at least 13 to 17 ps from the 10 ps or more
-  of slack that the ECO left before it; the `eco_fix` swaps repaired the
-  three, and no swap on its clock paths or of its register repairs it
-  without losing hold elsewhere. Slew: 3 pins over 320 ps at SS (the worst 427.2 ps, an OAI21x1
-  into tile 5's `mask_mac[1]`) and 1 at TT (325.9 ps). Their drivers' SLVT
-  twins do not bring them under the limit, and a buffer needs new wires.
-  `eco_fix` now routes its new cells at the top (`eco_fix_routing`); on pass
-  15 its run was stopped with its machine (runs/2026-12-21-top-eco-fix-routed.rst),
-  and on the rebuilt top it ended with no router marker (below).
-- The build folder of the recorded runs was lost with its machine. Both
-  levels are being built again from the committed files on a machine on
-  which the tile's detailed routing took 82 min with 8 threads (23.6 min in
-  the recorded tile run). The tile is rebuilt and signed off; the top is
-  rebuilt on the corrected views through detailed routing
-  (runs/2026-12-21-rebuild.rst), its ECO and `eco_fix`
-  (runs/2026-12-22-top-eco.rst). `eco_fix` routed its 58 new cells to no router marker: setup +6.9 ps,
-  hold +1.2 ps and one slew pin at 320.06 ps on its extracted wires, flat
-  `clk` arrivals 707.3 to 792.1 ps at SS (picture: runs/vxu_rebuild_final.png). Its sign-off run
-  (runs/2026-12-22-top-eco.rst, runs/signoff.csv) ends SIGNOFF FAIL: setup +6.9 ps and hold +1.2 ps are met in
-  both modes at every corner; open are one 320.1 ps slew pin at SS and 3 clock pins at 60.3 ps (60 ps limit) at
-  TT, and the flat skew check reads 113.4 ps at SS with the scan lockup latches (84.8 ps on the flops). The
-  swap-only eco_trim stage added after it has not yet gone through finish and sign-off. The targets table above
-  still gives the recorded pass 15 figures where this run has none.
+- The top's sign-off. Its last whole run, on the top rebuilt on the
+  corrected views (runs/2026-12-22-top-eco.rst, runs/signoff.csv), ends
+  SIGNOFF FAIL: setup +6.9 ps and hold +1.2 ps are met in both modes at
+  every corner, 26 checks pass; open are 3 of 4,729 clock pins at 60.342 ps
+  at TT against the sign-off's 60 ps clock-pin slew bound (all loads of one
+  leaf net of `u_network.gen_out[1]`'s clock), which the flow's clock repair
+  at SS does not see, and one data pin at 320.1 ps at SS against 320 ps
+  (`u_network.gen_out[0].word[8]/D`, driven by an SLVT AND3x1). The swap-only
+  `eco_trim` stage after `eco_fix` now loads TT and swaps the leaf clock
+  driver, or the cells that drive the slew pin's driver, to their SLVT twins
+  where timing allows; it has not yet run through finish and sign-off.
+- The build folder was lost with two changes of machine. Both levels are
+  built again from the committed files with `make` alone: the third build's
+  tile repeats every flow figure and its sign-off (SIGNOFF PASS), and the
+  top repeats the previous build through detailed routing
+  (runs/2026-12-22-rebuild.rst); its ECO, `eco_fix`, `eco_trim` and
+  sign-off are under way.
 - The ECO lays every wire again after its clock balance and hold cells: on
   the rebuilt top its rerouting moved the flat `clk` arrivals from the
   expected 720.4 to 798.9 ps to 683.0 to 805.3 ps at SS and left hold at
   -67.2 ps on 82 endpoints, which `eco_fix` repairs with threshold swaps,
   clock delay steps and hold cells whose nets alone are routed again
-  (runs/2026-12-22-top-eco.rst). Detailed routing that keeps the other wires
-  took as long on this machine as a full rerouting.
-- Flat clock skew across both levels is 114.8 ps at SS against 100 ps, and
-  94.5 ps at FF (`make check-skew` on the sign-off data): the top's
-  registers arrive at 664.0 to 778.8 ps at SS, where the ECO expected 677.7
-  to 759.0 ps before its rerouting, and the tiles' at 707.6 to 764.6 ps. The
-  full rerouting moves the clock by up to 20 ps, and the clock-tree stage
-  balanced on the tile view's insertion (183.5 ps at SS), where the tiles'
-  registers are clocked 232 to 259 ps behind the pin. The views were timed
-  without wires, since the timer takes the extraction only from a file that
-  their script did not read back; they now read it (208.7 to 243.0 ps at
-  SS), and the top is being built again on them
-  (runs/2026-12-21-rebuild.rst).
-- Flat hold into the tiles misses by 35.6 ps at FF on the load-write
-  controls in the recorded top, while it is met at SS and on the tiles'
-  views, which were timed without wires (above); the other rows
-  that the top launches into a tile hold +2.7 ps or more at FF. On the
-  rebuilt tile's views, flat timing reads at most 28.9 ps less hold than the
-  views on an input from a top register, and the ECO stages now keep 35 ps
-  on the views there (runs/2026-12-21-early-views.rst).
+  (runs/2026-12-22-top-eco.rst).
+- Flat clock skew: `make check-skew` now takes skew as the spread of one
+  edge of `clk` over every register clock pin of both levels, lockup
+  latches included, and reports the spread of each pin's own triggering
+  edge beside it. On the last recorded top it read 113.4 ps at SS (80.9 ps
+  at FF) with the triggering edges mixed: the 64 scan lockup latches open
+  on the falling edge, which reaches their leaves about 55 ps after the
+  rising edge, and the flops alone spanned 84.8 ps. The new measure has not
+  yet run on a full top.
+- Flat timing on the last recorded top (`make check-flat-timing`, reported
+  only): setup -14.3 ps at SS on 10 endpoints of the load return into tile
+  7 (`ld_data[239]` to `load_l0[15]`, behind three of the top's hold cells),
+  hold +27.0 ps at SS; setup +133.1 ps and hold +1.2 ps at FF.
 - The register slice is not held in four byte columns: one region per byte
   stopped global placement (GPL-0301).
 - Cell counts are over the estimates at both levels (see above).
-- The recorded top (pass 15) ran partly outside the Makefile: its second
-  ECO, `eco_fix` and finish ran with the Makefile's commands from a script,
-  which writes no build stamps, and its clock-tree stage read the
-  constraints from before `scan_mode` was freed in the flow. The tile and the
-  top built in the new build folder ran with `make` alone, so their stamps
-  are those of the committed scripts (runs/2026-12-21-rebuild.rst).
+- The targets table above still gives figures of the recorded pass 15
+  where the rebuilt top has none yet.
 
 Mutant survivors (`signoff run --only bench,mutants` at both levels,
 2026-12-20). On the top, 48 of 50 are caught, against 45 before the bench
