@@ -66,3 +66,14 @@ the same figures before its rerouting: flat ``clk`` arrivals 710.4 to
 and hold -73.1 ps after the electrical repair, 22 tile inputs under 35 ps of
 hold on the views given a delay cell. Its full rerouting's first two
 iterations left 12,518 and 1,729 markers.
+The ECO ended (4,861 s) as in the previous build: after its rerouting
+setup +4.5 ps and hold -67.2 ps, 41,359 cells, 104,646.8 um2.
+
+``eco_fix`` (from 20:06 UTC, 14 threads) repeated the previous build's
+steps and figures before its routing: read on the ECO's extracted wires
+setup -14.8 ps and hold -67.2 ps with 11 slew and capacitance violations;
+hold swaps to -9.7 ps, slew swaps to 2 violations, the clock trim and 5
+delay steps (setup +2.5 ps, hold -28.3 ps on the new nets' estimates), then
+58 new cells (hold +3.3 ps on estimates, no slew or capacitance violation).
+Its incremental detailed routing's first iteration took 38 min (70.2 min
+on the previous machine) and left 1,613 markers, as before.
