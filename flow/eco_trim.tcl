@@ -163,12 +163,13 @@ proc swap_clock_slew {setup_floor_ps limit_ps margin_ps} {
       continue
     }
     # the leaf driver first, then the cells that drive its inputs
+    # by the database's names, which keep the escapes of a clock buffer named after a bus bit
     set driver [get_cells -of_objects [lindex $drivers 0]]
-    set candidates [list [get_full_name $driver]]
+    set candidates [list [[sta::sta_to_db_inst $driver] getName]]
     foreach input [get_pins -of_objects $driver -filter "direction == input"] {
       foreach source [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"] {
         if {![$source is_top_level_port]} {
-          lappend candidates [get_full_name [get_cells -of_objects $source]]
+          lappend candidates [[sta::sta_to_db_inst [get_cells -of_objects $source]] getName]
         }
       }
     }
