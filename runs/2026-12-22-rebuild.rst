@@ -77,3 +77,89 @@ delay steps (setup +2.5 ps, hold -28.3 ps on the new nets' estimates), then
 58 new cells (hold +3.3 ps on estimates, no slew or capacitance violation).
 Its incremental detailed routing's first iteration took 38 min (70.2 min
 on the previous machine) and left 1,613 markers, as before.
+Its later iterations left 1,158, 1,148, 8 and 0 markers, and the stage
+ended after 5,496 s with the previous build's figures on its extracted
+wires: setup +6.9 ps, hold +1.2 ps, one slew pin at 320.06 ps, flat ``clk``
+arrivals 707.3 to 792.1 ps at SS, 41,417 cells, 104,652.8 um2.
+
+eco_trim at TT
+--------------
+
+``flow/eco_trim.tcl`` now loads TT beside SS and FF (the Makefile's
+``CORNERS="SS TT FF"`` for the stage) and reads the slew at every clock pin
+at TT (``report_slews -corner TT``: each register clock pin and the tiles'
+``clk`` pins, 4,761 in all, where the sign-off counts 4,729). A pin over the
+sign-off's 60 ps clock-pin bound less a 1.5 ps margin gets its leaf driver,
+then the cell that drives that, swapped to the SLVT twin, kept only where
+the pin's slew falls by more than 0.05 ps, hold's total negative slack does
+not fall and setup stays at the floor. Before the top reached it, the
+mechanism ran once on the tile's clock-tree database with a trial bound of
+25 ps (a probe outside the flow): 16 swaps, the clock-pin slews there from
+about 29 ps to 26 ps.
+
+Its first run on the top stopped after 57 s: it took the clock buffer's
+name from the timer, without the escapes that the database keeps for a
+buffer named after a bus bit, and found no such instance. Fixed (candidates
+by their database names) and run again (``make top-final THREADS=14``,
+61 s), on ``eco_fix``'s extracted wires:
+
+- The slew pin ``u_network.gen_out[0].word[8]/D``: the swap of
+  ``place14455`` (a cell at its driver's input) to SLVT, 320.06 to
+  319.80 ps; the swaps of ``_38330_`` and ``_38331_`` changed nothing and
+  were undone. The 2 ps margin was not reached.
+- Clock pins: 5 of 4,761 over 58.5 ps at TT, all loads of the leaf net of
+  ``u_network.gen_out[1].out_clk``. The swap of its leaf buffer
+  ``clkbuf_2_3__f_u_network.gen_out[1].out_clk`` to SLVT brought the worst,
+  ``u_network.gen_out[1].word[29]/CLK``, from 60.342 to 59.436 ps (the
+  sign-off's extraction read the same 60.342 ps before); the swap of the
+  buffer ahead of it gained 0.01 ps and was undone. No clock pin over 60 ps
+  at TT is left, none over 58.5 ps was not tried.
+- Setup +6.9 ps, hold +1.2 ps, unchanged; 2 threshold swaps written to
+  ``build/vxu/eco_trim.odb``. Finish (fill, GDS) 69 s.
+
+The pending rows ``vxu:electrical`` and ``vxu:clocks`` were removed before
+the sign-off run below, on these figures.
+
+Own checks on the third build
+-----------------------------
+
+On the final databases (``make -k check-scan-top check-slvt
+check-floorplan-top`` with the tile's and the top's ``final.odb``,
+``TOP_CHAINS=17``), beside the sign-off run:
+
+- ``check-scan-top``: PASS, 17 chains of 96 to 2,089 flops, 33,519 in all,
+  2,217 shift cycles.
+- ``check-slvt``: PASS, tile 487 of 28,600 cells (1.7%), top 235 of 35,249
+  (0.7%), whole 8,027 of 492,849 (1.6%).
+- ``check-floorplan-top``: PASS, 1,555 of 1,555 ports on their edges, 1,152
+  load and store pins below their tile, 17 chains of 96 to 285 top flops,
+  4,655 of 4,655 top scan flops on a chain.
+
+On the sign-off run's netlists and parasitics of both levels (``make -k
+-j3 check-skew check-flat-timing check-regfile STA_DIR=build/lead/sta1222
+STA_THREADS=1 FLAT_TIMING_STRICT=0``):
+
+- ``check-skew``, now per edge of ``clk`` over all 33,491 register clock
+  pins: FAIL at SS, 110.5 ps on the falling edge against the 100 ps target,
+  84.8 ps on the rising edge; the spread of each pin's own triggering edge
+  (the previous measure) reads 113.4 ps, as on the previous build. The
+  falling edge's spread is the top's own (745.7 to 856.2 ps at its 4,627
+  registers, against 707.3 to 792.1 ps on the rising edge): the earliest
+  falling arrival is 38.4 ps after the earliest rising one and the latest
+  64.1 ps after the latest, so the tree's fall delays outrun its rise
+  delays by different amounts on different branches, while the tiles' registers spread 30.7 ps each on the falling edge
+  (18.9 ps rising). The ECO's clock balance and ``eco_fix``'s clock trim
+  balance rising arrivals only. At FF: 92.7 ps (fall), 80.9 ps (rise).
+  Port registers: 57.9 ps at SS, 72.0 ps at FF.
+- ``check-flat-timing`` (reported only): SS setup -14.7 ps (TNS -89.0 ps)
+  on 10 endpoints of the load return into tile 7 (``ld_data[239]`` to
+  ``gen_lane[7].u_lane/load_l0[15]``), hold +27.0 ps; FF setup +133.1 ps,
+  hold +1.2 ps. In the cross-level table the load return's top side takes
+  290.5 ps at SS against a 40 ps budget: the ECO stages' delay cells at the
+  tile inputs, put in to keep 35 ps of hold on the tiles' early views, while
+  flat timing reads that row's hold at +56.6 ps at FF with them. The
+  scatter's top side is 2.9 ps over its 700 ps budget at SS (setup
+  +300.8 ps); every other row is within its budgets.
+- ``check-regfile``: 16 tiles, 8 ports: setup at least +214.8 ps at SS and
+  +581.1 ps at FF, hold at least +79.1 ps at SS and +37.0 ps at FF; the
+  slice holds 1,926.5 um2 of cells.

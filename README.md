@@ -28,8 +28,9 @@ the top is being built again with it (status below).
 ![Routed top](runs/vxu_final.png)
 
 The routed top, 1,021.7 x 170.4 um: its wires on M4 to M7, the 16 tiles'
-own shapes in the middle row, the centre column between tiles 7 and 8 (top
-pass 15 with its second ECO, runs/2026-12-21-top-eco-estimates.rst).
+own shapes in the middle row, the centre column between tiles 7 and 8 (the
+third build's final database after `eco_trim`, drawn by `flow/image.tcl` at
+`STAGE=final` and reduced to 16 colours; runs/2026-12-22-rebuild.rst).
 
 ## Targets and measured results
 
@@ -41,15 +42,15 @@ pass 15 with its second ECO, runs/2026-12-21-top-eco-estimates.rst).
 | Core clock, tile | 1,176 ps at SS, 5% OCV, 35 ps uncertainty | setup +5.4 ps at SS, +66.2 ps at FF (+7.1 and +64.5 ps in the tile run that the recorded top used) | rebuilt tile sign-off run, runs/2026-12-21-rebuild.rst; lane 10 ECO, runs/2026-12-20-top-closure.rst |
 | Core clock, top | as above, and 2,500 ps on `fclk` | setup met in both modes at every corner, +20.1 ps (-47.3 ps before the ECO) | top pass 15 second ECO sign-off run, runs/2026-12-21-top-eco-estimates.rst |
 | Hold at SS and FF | 8 ps uncertainty | tile +19.8 ps at SS, +15.9 ps at FF (func), +7.0 ps at FF (shift) (rebuilt tile); top met in func at every corner (+11.4 ps), in shift +2.6 ps at SS and +3.6 ps at TT, -2.2 ps at FF on one scan input | rebuilt tile sign-off run; top pass 15 second ECO sign-off run |
-| Core clock skew across all tiles and the top | 100 ps | tile alone 23.8 ps; flat 114.8 ps at SS and 94.5 ps at FF over 33,491 registers (147.8 and 114.5 ps before the ECO's balance) | tile sign-off run; `make check-skew` on the top pass 15 second ECO sign-off run's netlists and parasitics |
+| Core clock skew across all tiles and the top | 100 ps | tile alone 23.8 ps; flat over 33,491 register clock pins: 110.5 ps at SS on the falling edge of `clk` (84.8 ps on the rising edge), 92.7 ps at FF (80.9 ps rising); not met at SS | tile sign-off run; `make check-skew` on the third build's sign-off netlists and parasitics (runs/2026-12-22-rebuild.rst) |
 | Static IR drop | 3% a rail: 0.5% tile, 2.5% top | tile 0.21%; top 1.03% on VDD and 1.35% on VSS from the bump sites | tile sign-off run; top pass 15 second ECO sign-off run |
-| SLVT share | at most 25% | tile 2.2% (624 of 28,598 cells), top 0.7% (232 of 35,486), whole 2.1% (10,216 of 493,054) | `scripts/check_slvt.py` on the final databases (tile lane 10 ECO, top pass 15 second ECO) |
+| SLVT share | at most 25% | tile 1.7% (487 of 28,600 cells), top 0.7% (235 of 35,249), whole 1.6% (8,027 of 492,849) | `make check-slvt` on the third build's final databases |
 | Tile starting utilization | 52% | 52% set; 56.3% of the core in cells after routing | `scripts/check_floorplan.py` on the tile's final database (lane 10 ECO) |
 | Tile cells | about 24,000 | 26,401 after synthesis, 28,598 placed | tile sign-off run |
-| Top cells, tiles excluded | about 17,000 | 23,606 after synthesis, 41,654 after the second ECO with 189 clock delay buffers of the tree, 24 of the ECO's balance and the delay cells for hold; 35,486 counted by the SLVT check without fill, taps and tie cells | `make top-synth`, top pass 15 second ECO |
+| Top cells, tiles excluded | about 17,000 | 23,606 after synthesis, 41,417 after `eco_fix` with the clock tree's delay buffers, the ECO's balance and slew buffers and the delay cells for hold; 35,249 counted by the SLVT check without fill, taps and tie cells | `make top-synth`, third build |
 | Outline | 6:1 strip | 1,021.7 x 170.4 um (5.997:1): both bands raised until the die is 6:1 | top 14, runs/2026-12-20-top-closure.rst |
-| Register-file ports | worst slack on each of 5 read and 3 write ports positive in every tile | setup at least +220.8 ps at SS and hold at least +31.0 ps at FF in all 16 tiles; slice 1,926.3 um2 of cells | `make check-regfile` on the top pass 15 second ECO sign-off run's netlists and parasitics |
-| Cross-level paths | the plan's budget table | at SS every row met, setup +43.0 ps and hold +18.5 ps or more; at FF the load-write controls miss hold by 35.6 ps, every other row holds +2.7 ps or more; the load return's and the scatter's top sides are over their budgets | `make check-flat-timing` on the top pass 15 second ECO sign-off run's netlists and parasitics |
+| Register-file ports | worst slack on each of 5 read and 3 write ports positive in every tile | setup at least +214.8 ps at SS and hold at least +37.0 ps at FF in all 16 tiles; slice 1,926.5 um2 of cells | `make check-regfile` on the third build's sign-off netlists and parasitics |
+| Cross-level paths | the plan's budget table | at SS every row but one met, the load return into tile 7 at -14.7 ps of setup (its top side 290.5 ps against 40 ps, the ECO's delay cells for hold on the views); at FF every row holds +33.7 ps or more; the scatter's top side is 2.9 ps over its budget at SS | `make check-flat-timing` on the third build's sign-off netlists and parasitics |
 | Tile power | | 8.6 mW on the bench workload (8.59 mW) | rebuilt tile sign-off run |
 | Top power | | 145.2 mW on the bench workload, each tile counted with its own 8.6 mW | top pass 15 second ECO sign-off run |
 | DRC and LVS | no class of error beyond a stock block's | tile clean (0 violations, 11,309 markers in stock-block rules); top: DRC deck clean on the windows that the run drew, LVS clean, routing without violation | tile sign-off run; top pass 15 second ECO sign-off run |
