@@ -163,3 +163,47 @@ STA_THREADS=1 FLAT_TIMING_STRICT=0``):
 - ``check-regfile``: 16 tiles, 8 ports: setup at least +214.8 ps at SS and
   +581.1 ps at FF, hold at least +79.1 ps at SS and +37.0 ps at FF; the
   slice holds 1,926.5 um2 of cells.
+
+The changed ``scripts/clock_skew.tcl`` ran its self-test (``make
+check-sta-selftest``) before any top run: the two-tile case still fails
+over the limit (431.5 ps, rising and falling edges 431.5 and 430.4 ps) and
+on a missing parasitics file, and the other flat checks' self-tests fail as
+before.
+
+Top sign-off on the third build
+-------------------------------
+
+``signoff run signoff/vxu.toml -j 14 --record`` on the final files after
+``eco_trim`` and finish, from 21:40 UTC (log ``build/lead/signoff_top.log``).
+By 22:35 UTC these checks had passed: lock, size, structure, design, equiv,
+bench, coverage, gatesim, rtl, mutants (the same two survivors), crossings,
+placement, power, parasitics, electrical (13 of 13 items: the slew pin is
+under the limit), slack (36 of 36 items), corners, exceptions, clocks (16 of
+16 items: no clock pin over 60 ps at TT), constrained, sdc, drc (3 of 3;
+199,609 markers in 19 rules that stock blocks break too, not judged), grid,
+lvs and macros. The signed-off timing reports read, as the first path of
+each report: func setup +52.3, +119.0, +133.1 ps and hold +27.0, +15.8,
++1.2 ps at SS, TT and FF; shift setup +14.8 ps at SS and hold +4.7, +7.1,
++1.2 ps.
+
+The routing check ran the die in strips, one detailed-router check each.
+The third strip (x 537.8 to 771.0 um) reported 3 ``Lef58EolKeepOut``
+markers on M3 at (556.85, 32.15) um, all on ``net22128``, the net from the
+hold cell ``hold22129`` to ``_22393_`` and ``route_hold_0_27224454``: wires
+of ``eco_fix``, about 60 um from the nearer of the two cells that
+``eco_trim`` swapped (``place14455`` at 495.9 um, the clock buffer at
+470.8 um), whose SLVT twins keep the footprint. ``eco_fix``'s detailed
+routing had ended with no marker. The check was still running strips when
+the session stopped; the run's verdict, figures and ``runs/signoff.csv``
+are not recorded here.
+
+Next
+----
+
+- The top's whole sign-off again, to its verdict; if the routing markers
+  stand, repair ``net22128``'s wire in a scripted stage on the routed
+  database.
+- Flat skew at SS on the falling edge: balance the top's clock on both
+  edges (the tree's fall delays differ by branch by up to 26 ps).
+- The load return's delay cells: time the tile-input hold margin on the
+  port-driven inputs from flat timing, where hold reads +56.6 ps at FF.

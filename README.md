@@ -18,12 +18,13 @@ runs/index.rst).
 **The design is not signed off.** The tile's whole `signoff run` ends
 SIGNOFF PASS, again on the tile built a third time from the committed files
 on a new machine, with the same figures (runs/2026-12-22-rebuild.rst). The
-top's last whole sign-off run (runs/2026-12-22-top-eco.rst) ends SIGNOFF
-FAIL: setup (+6.9 ps) and hold (+1.2 ps) are met in both modes at every
-corner, and 26 checks pass; 3 of 4,729 clock pins are at 60.3 ps against the
-60 ps clock-pin slew bound at TT, and one data pin at 320.1 ps against the
-320 ps slew limit at SS. The swap-only `eco_trim` stage now addresses both;
-the top is being built again with it (status below).
+top, built the same way and trimmed by the swap-only `eco_trim` stage,
+passed every check of its whole sign-off run that had ended when this was
+written, setup, hold, clocks (the clock-pin slew at TT among them),
+electrical, drc and lvs included; its routing check had found 3 end-of-line
+markers on one hold net in one strip of the die and had not ended
+(status below). The flat clock skew misses the 100 ps target at SS on the
+falling edge of `clk` (110.5 ps; 84.8 ps on the rising edge).
 
 ![Routed top](runs/vxu_final.png)
 
@@ -137,23 +138,27 @@ Closed:
   each with a self-test on bad inputs.
 
 Open, each also listed in `signoff/pending` where sign-off judges it:
-- The top's sign-off. Its last whole run, on the top rebuilt on the
-  corrected views (runs/2026-12-22-top-eco.rst, runs/signoff.csv), ends
-  SIGNOFF FAIL: setup +6.9 ps and hold +1.2 ps are met in both modes at
-  every corner, 26 checks pass; open are 3 of 4,729 clock pins at 60.342 ps
-  at TT against the sign-off's 60 ps clock-pin slew bound (all loads of one
-  leaf net of `u_network.gen_out[1]`'s clock), which the flow's clock repair
-  at SS does not see, and one data pin at 320.1 ps at SS against 320 ps
-  (`u_network.gen_out[0].word[8]/D`, driven by an SLVT AND3x1). The swap-only
-  `eco_trim` stage after `eco_fix` now loads TT and swaps the leaf clock
-  driver, or the cells that drive the slew pin's driver, to their SLVT twins
-  where timing allows; it has not yet run through finish and sign-off.
-- The build folder was lost with two changes of machine. Both levels are
-  built again from the committed files with `make` alone: the third build's
-  tile repeats every flow figure and its sign-off (SIGNOFF PASS), and the
-  top repeats the previous build through detailed routing
-  (runs/2026-12-22-rebuild.rst); its ECO, `eco_fix`, `eco_trim` and
-  sign-off are under way.
+- The top's sign-off on the third build (`signoff run signoff/vxu.toml -j 14
+  --record`, from 21:40 UTC, log in the build folder): by 22:35 UTC lock,
+  size, structure, design, equiv, bench, coverage, gatesim, rtl, mutants,
+  crossings, placement, power, parasitics, electrical, slack (36 of 36
+  items), corners, exceptions, clocks (16 of 16), constrained, sdc, drc,
+  grid, lvs and macros had passed. The routing check, run strip by strip,
+  had found 3 `Lef58EolKeepOut` markers on M3 at (556.85, 32.15) um on
+  `net22128`, a net of `eco_fix`'s hold cells (`hold22129`, `_22393_`,
+  `route_hold_0_27224454`), away from the two cells that `eco_trim`
+  swapped; the detailed router had ended `eco_fix` with no marker, and the
+  previous build's sign-off passed routing on wires built by the same
+  steps with the same figures. The run had
+  not ended when the session stopped, and its verdict and figures are not
+  recorded; `runs/signoff.csv` still holds the previous build's. The
+  pending file is empty: the rows for the TT clock-pin slew and the slew
+  pin were removed on `eco_trim`'s figures, and sign-off's clocks and
+  electrical checks then passed.
+- The build folder was lost with two changes of machine. Both levels were
+  built again from the committed files with `make` alone, and every flow
+  figure of both levels repeats the previous build's
+  (runs/2026-12-22-rebuild.rst).
 - The ECO lays every wire again after its clock balance and hold cells: on
   the rebuilt top its rerouting moved the flat `clk` arrivals from the
   expected 720.4 to 798.9 ps to 683.0 to 805.3 ps at SS and left hold at
@@ -163,20 +168,24 @@ Open, each also listed in `signoff/pending` where sign-off judges it:
 - Flat clock skew: `make check-skew` now takes skew as the spread of one
   edge of `clk` over every register clock pin of both levels, lockup
   latches included, and reports the spread of each pin's own triggering
-  edge beside it. On the last recorded top it read 113.4 ps at SS (80.9 ps
-  at FF) with the triggering edges mixed: the 64 scan lockup latches open
-  on the falling edge, which reaches their leaves about 55 ps after the
-  rising edge, and the flops alone spanned 84.8 ps. The new measure has not
-  yet run on a full top.
-- Flat timing on the last recorded top (`make check-flat-timing`, reported
-  only): setup -14.3 ps at SS on 10 endpoints of the load return into tile
-  7 (`ld_data[239]` to `load_l0[15]`, behind three of the top's hold cells),
-  hold +27.0 ps at SS; setup +133.1 ps and hold +1.2 ps at FF.
+  edge beside it. On the third build it reads 110.5 ps at SS on the falling
+  edge and 84.8 ps on the rising edge (113.4 ps with each pin's own edge),
+  92.7 ps at FF: the top's tree delays the falling edge by 38.4 ps more at
+  its earliest register and 64.1 ps more at its latest, and the ECO's
+  balance and `eco_fix`'s clock trim balance rising arrivals only.
+- Flat timing on the third build (`make check-flat-timing`, reported
+  only): setup -14.7 ps at SS on 10 endpoints of the load return into tile
+  7 (`ld_data[239]` to `load_l0[15]`), whose top side takes 290.5 ps
+  against its 40 ps budget with the ECO stages' delay cells, put in to keep
+  35 ps of hold on the tiles' early views, while flat hold on that row is
+  +56.6 ps at FF; hold +27.0 ps at SS, setup +133.1 ps and hold +1.2 ps at
+  FF.
 - The register slice is not held in four byte columns: one region per byte
   stopped global placement (GPL-0301).
 - Cell counts are over the estimates at both levels (see above).
-- The targets table above still gives figures of the recorded pass 15
-  where the rebuilt top has none yet.
+- The targets table above still gives the recorded pass 15's figures for
+  the top's setup, hold, IR drop, power and DRC, where the third build's
+  sign-off run has not ended.
 
 Mutant survivors (`signoff run --only bench,mutants` at both levels,
 2026-12-20). On the top, 48 of 50 are caught, against 45 before the bench
