@@ -181,10 +181,10 @@ placement, power, parasitics, electrical (13 of 13 items: the slew pin is
 under the limit), slack (36 of 36 items), corners, exceptions, clocks (16 of
 16 items: no clock pin over 60 ps at TT), constrained, sdc, drc (3 of 3;
 199,609 markers in 19 rules that stock blocks break too, not judged), grid,
-lvs and macros. The signed-off timing reports read, as the first path of
-each report: func setup +52.3, +119.0, +133.1 ps and hold +27.0, +15.8,
-+1.2 ps at SS, TT and FF; shift setup +14.8 ps at SS and hold +4.7, +7.1,
-+1.2 ps.
+lvs and macros. The least slack among the paths of its timing reports
+(``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``): func setup +6.9,
++119.0 and +133.1 ps and hold +27.0, +15.8 and +1.2 ps at SS, TT and FF;
+shift setup +14.8, +119.0 and +133.1 ps and hold +4.7, +7.1 and +1.2 ps.
 
 The routing check ran the die in strips, one detailed-router check each.
 The third strip (x 537.8 to 771.0 um) reported 3 ``Lef58EolKeepOut``
