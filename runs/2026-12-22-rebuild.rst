@@ -193,7 +193,14 @@ hold cell ``hold22129`` to ``_22393_`` and ``route_hold_0_27224454``: wires
 of ``eco_fix``, about 60 um from the nearer of the two cells that
 ``eco_trim`` swapped (``place14455`` at 495.9 um, the clock buffer at
 470.8 um), whose SLVT twins keep the footprint. ``eco_fix``'s detailed
-routing had ended with no marker. The check was still running strips when
+routing had ended with no marker. By 22:43 UTC ir had passed too (2 of 2
+items, from the 180 points of power.sources), and the routing check had
+run its strips on two grids: on the 17 um grid the first, second and third
+strips held end-of-line markers on M3 (``_00437_`` at x 428.9 um,
+``_11994_`` and ``net16120`` near x 498.5 to 509.0 um, ``net22128``), on the
+21 um grid the first and second (``lane_scan_out[29]`` at x 429.9 um,
+``_04058_``, ``_08093_`` and ``net15930`` near x 504.9 to 536.4 um), each set
+in other places than the other grid's. The check was still running when
 the session stopped; the run's verdict, figures and ``runs/signoff.csv``
 are not recorded here.
 

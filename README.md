@@ -139,12 +139,13 @@ Closed:
 
 Open, each also listed in `signoff/pending` where sign-off judges it:
 - The top's sign-off on the third build (`signoff run signoff/vxu.toml -j 14
-  --record`, from 21:40 UTC, log in the build folder): by 22:35 UTC lock,
+  --record`, from 21:40 UTC, log in the build folder): by 22:43 UTC lock,
   size, structure, design, equiv, bench, coverage, gatesim, rtl, mutants,
   crossings, placement, power, parasitics, electrical, slack (36 of 36
   items), corners, exceptions, clocks (16 of 16), constrained, sdc, drc,
-  grid, lvs and macros had passed. The routing check, run strip by strip,
-  had found 3 `Lef58EolKeepOut` markers on M3 at (556.85, 32.15) um on
+  grid, lvs, macros and ir had passed. The routing check, run strip by strip,
+  had found end-of-line markers on M3 in some strips, at other places on its
+  17 um grid than on its 21 um grid, among them 3 at (556.85, 32.15) um on
   `net22128`, a net of `eco_fix`'s hold cells (`hold22129`, `_22393_`,
   `route_hold_0_27224454`), away from the two cells that `eco_trim`
   swapped; the detailed router had ended `eco_fix` with no marker, and the
