@@ -407,3 +407,14 @@ figure that the stage does not measure.
      - 0
      - 3,374.2
      - runs/2026-12-22-rebuild.rst
+   * - 2026-12-22 top, third build
+     - vxu
+     - synthesis to GDS again from the committed files, ``eco_trim`` at TT (2 SLVT swaps), whole ``signoff run``: SIGNOFF PASS, 29 checks passed; flat skew 110.5 ps at SS on the falling edge (own check)
+     - +6.869 (sign-off, every mode and corner)
+     - 0.0
+     - -9.6
+     - +1.237 (sign-off, every mode and corner)
+     - 0 router markers; sign-off drc and routing pass
+     - 0
+     - 104,652.8
+     - runs/2026-12-22-rebuild.rst

@@ -15,16 +15,16 @@ The routed lane tile, 58.8 x 105.8 um: the register slice in green, the ALU,
 MAC and pipeline around it (tile sign-off run of 2026-12-20, lane 10 ECO in
 runs/index.rst).
 
-**The design is not signed off.** The tile's whole `signoff run` ends
+**Both levels end SIGNOFF PASS.** The tile's whole `signoff run` ends
 SIGNOFF PASS, again on the tile built a third time from the committed files
-on a new machine, with the same figures (runs/2026-12-22-rebuild.rst). The
-top, built the same way and trimmed by the swap-only `eco_trim` stage,
-passed every check of its whole sign-off run that had ended when this was
-written, setup, hold, clocks (the clock-pin slew at TT among them),
-electrical, drc and lvs included; its routing check had found 3 end-of-line
-markers on one hold net in one strip of the die and had not ended
-(status below). The flat clock skew misses the 100 ps target at SS on the
-falling edge of `clk` (110.5 ps; 84.8 ps on the rising edge).
+(runs/2026-12-22-rebuild.rst). The top, built the same way and trimmed by the
+swap-only `eco_trim` stage, ends its whole `signoff run` SIGNOFF PASS: 29
+checks passed, setup +6.9 ps and hold +1.2 ps in both modes at every
+corner, 145.07 mW (runs/2026-12-22-rebuild.rst, runs/signoff.csv). Targets
+that the sign-off does not judge stay open: the flat clock skew misses the
+100 ps target at SS on the falling edge of `clk` (110.5 ps; 84.8 ps on the
+rising edge), and flat timing across both levels misses setup by 14.7 ps at
+SS on the load return (status below).
 
 ![Routed top](runs/vxu_final.png)
 
@@ -139,23 +139,10 @@ Closed:
 
 Open, each also listed in `signoff/pending` where sign-off judges it:
 - The top's sign-off on the third build (`signoff run signoff/vxu.toml -j 14
-  --record`, from 21:40 UTC, log in the build folder): by 22:43 UTC lock,
-  size, structure, design, equiv, bench, coverage, gatesim, rtl, mutants,
-  crossings, placement, power, parasitics, electrical, slack (36 of 36
-  items), corners, exceptions, clocks (16 of 16), constrained, sdc, drc,
-  grid, lvs, macros and ir had passed. The routing check, run strip by strip,
-  had found end-of-line markers on M3 in some strips, at other places on its
-  17 um grid than on its 21 um grid, among them 3 at (556.85, 32.15) um on
-  `net22128`, a net of `eco_fix`'s hold cells (`hold22129`, `_22393_`,
-  `route_hold_0_27224454`), away from the two cells that `eco_trim`
-  swapped; the detailed router had ended `eco_fix` with no marker, and the
-  previous build's sign-off passed routing on wires built by the same
-  steps with the same figures. The run had
-  not ended when the session stopped, and its verdict and figures are not
-  recorded; `runs/signoff.csv` still holds the previous build's. The
-  pending file is empty: the rows for the TT clock-pin slew and the slew
-  pin were removed on `eco_trim`'s figures, and sign-off's clocks and
-  electrical checks then passed.
+  --record`, 21:40 to 22:49 UTC) ends SIGNOFF PASS with 29 checks passed
+  and the pending file empty. Its routing check, run in strips on two
+  grids, printed end-of-line markers on M3 in some strips at other places
+  on each grid, and passed (6 of 6 items).
 - The build folder was lost with two changes of machine. Both levels were
   built again from the committed files with `make` alone, and every flow
   figure of both levels repeats the previous build's
@@ -185,8 +172,8 @@ Open, each also listed in `signoff/pending` where sign-off judges it:
   stopped global placement (GPL-0301).
 - Cell counts are over the estimates at both levels (see above).
 - The targets table above still gives the recorded pass 15's figures for
-  the top's setup, hold, IR drop, power and DRC, where the third build's
-  sign-off run has not ended.
+  the top's setup, hold, IR drop, power and DRC; the third build's sign-off
+  run gives setup +6.9 ps, hold +1.2 ps and 145.07 mW (runs/signoff.csv).
 
 Mutant survivors (`signoff run --only bench,mutants` at both levels,
 2026-12-20). On the top, 48 of 50 are caught, against 45 before the bench
