@@ -41,8 +41,8 @@ third build's final database after `eco_trim`, drawn by `flow/image.tcl` at
 | Sustained ALU operations a cycle | 1.0 | 1.000 | `signoff run`, bench `+test=workload` |
 | int8 MACs a cycle | 64 (4 a lane) | 64.000 | `signoff run`, bench `+test=workload` |
 | Core clock, tile | 1,176 ps at SS, 5% OCV, 35 ps uncertainty | setup +5.4 ps at SS, +66.2 ps at FF (+7.1 and +64.5 ps in the tile run that the recorded top used) | rebuilt tile sign-off run, runs/2026-12-21-rebuild.rst; lane 10 ECO, runs/2026-12-20-top-closure.rst |
-| Core clock, top | as above, and 2,500 ps on `fclk` | setup met in both modes at every corner, +20.1 ps (-47.3 ps before the ECO) | top pass 15 second ECO sign-off run, runs/2026-12-21-top-eco-estimates.rst |
-| Hold at SS and FF | 8 ps uncertainty | tile +19.8 ps at SS, +15.9 ps at FF (func), +7.0 ps at FF (shift) (rebuilt tile); top met in func at every corner (+11.4 ps), in shift +2.6 ps at SS and +3.6 ps at TT, -2.2 ps at FF on one scan input | rebuilt tile sign-off run; top pass 15 second ECO sign-off run |
+| Core clock, top | as above, and 2,500 ps on `fclk` | setup met in both modes at every corner, +6.9 ps (func at SS) | third build's top sign-off run, runs/2026-12-22-rebuild.rst |
+| Hold at SS and FF | 8 ps uncertainty | tile +19.8 ps at SS, +15.9 ps at FF (func), +7.0 ps at FF (shift); top met in both modes at every corner, +1.2 ps at FF (func and shift), +4.7 ps at SS in shift | tile and top sign-off runs of the third build |
 | Core clock skew across all tiles and the top | 100 ps | tile alone 23.8 ps; flat over 33,491 register clock pins: 110.5 ps at SS on the falling edge of `clk` (84.8 ps on the rising edge), 92.7 ps at FF (80.9 ps rising); not met at SS | tile sign-off run; `make check-skew` on the third build's sign-off netlists and parasitics (runs/2026-12-22-rebuild.rst) |
 | Static IR drop | 3% a rail: 0.5% tile, 2.5% top | tile 0.21%; top 1.03% on VDD and 1.35% on VSS from the bump sites | tile sign-off run; top pass 15 second ECO sign-off run |
 | SLVT share | at most 25% | tile 1.7% (487 of 28,600 cells), top 0.7% (235 of 35,249), whole 1.6% (8,027 of 492,849) | `make check-slvt` on the third build's final databases |
@@ -53,7 +53,7 @@ third build's final database after `eco_trim`, drawn by `flow/image.tcl` at
 | Register-file ports | worst slack on each of 5 read and 3 write ports positive in every tile | setup at least +214.8 ps at SS and hold at least +37.0 ps at FF in all 16 tiles; slice 1,926.5 um2 of cells | `make check-regfile` on the third build's sign-off netlists and parasitics |
 | Cross-level paths | the plan's budget table | at SS every row but one met, the load return into tile 7 at -14.7 ps of setup (its top side 290.5 ps against 40 ps, the ECO's delay cells for hold on the views); at FF every row holds +33.7 ps or more; the scatter's top side is 2.9 ps over its budget at SS | `make check-flat-timing` on the third build's sign-off netlists and parasitics |
 | Tile power | | 8.6 mW on the bench workload (8.59 mW) | rebuilt tile sign-off run |
-| Top power | | 145.2 mW on the bench workload, each tile counted with its own 8.6 mW | top pass 15 second ECO sign-off run |
+| Top power | | 145.07 mW on the bench workload, each tile counted with its own 8.59 mW | third build's top sign-off run |
 | DRC and LVS | no class of error beyond a stock block's | tile clean (0 violations, 11,309 markers in stock-block rules); top: DRC deck clean on the windows that the run drew, LVS clean, routing without violation | tile sign-off run; top pass 15 second ECO sign-off run |
 
 ## Building and testing
