@@ -44,7 +44,7 @@ third build's final database after `eco_trim`, drawn by `flow/image.tcl` at
 | Core clock, top | as above, and 2,500 ps on `fclk` | setup met in both modes at every corner, +6.9 ps (func at SS) | third build's top sign-off run, runs/2026-12-22-rebuild.rst |
 | Hold at SS and FF | 8 ps uncertainty | tile +19.8 ps at SS, +15.9 ps at FF (func), +7.0 ps at FF (shift); top met in both modes at every corner, +1.2 ps at FF (func and shift), +4.7 ps at SS in shift | tile and top sign-off runs of the third build |
 | Core clock skew across all tiles and the top | 100 ps | tile alone 23.8 ps; flat over 33,491 register clock pins: 110.5 ps at SS on the falling edge of `clk` (84.8 ps on the rising edge), 92.7 ps at FF (80.9 ps rising); not met at SS | tile sign-off run; `make check-skew` on the third build's sign-off netlists and parasitics (runs/2026-12-22-rebuild.rst) |
-| Static IR drop | 3% a rail: 0.5% tile, 2.5% top | tile 0.21%; top 1.03% on VDD and 1.35% on VSS from the bump sites | tile sign-off run; top pass 15 second ECO sign-off run |
+| Static IR drop | 3% a rail: 0.5% tile, 2.5% top | tile 0.21%; top 1.04% on VDD (7.25 mV) and 1.35% on VSS (9.42 mV) from the 180 bump sites of each rail | tile sign-off run; third build's top sign-off run |
 | SLVT share | at most 25% | tile 1.7% (487 of 28,600 cells), top 0.7% (235 of 35,249), whole 1.6% (8,027 of 492,849) | `make check-slvt` on the third build's final databases |
 | Tile starting utilization | 52% | 52% set; 56.3% of the core in cells after routing | `scripts/check_floorplan.py` on the tile's final database (lane 10 ECO) |
 | Tile cells | about 24,000 | 26,401 after synthesis, 28,598 placed | tile sign-off run |
@@ -54,7 +54,7 @@ third build's final database after `eco_trim`, drawn by `flow/image.tcl` at
 | Cross-level paths | the plan's budget table | at SS every row but one met, the load return into tile 7 at -14.7 ps of setup (its top side 290.5 ps against 40 ps, the ECO's delay cells for hold on the views); at FF every row holds +33.7 ps or more; the scatter's top side is 2.9 ps over its budget at SS | `make check-flat-timing` on the third build's sign-off netlists and parasitics |
 | Tile power | | 8.6 mW on the bench workload (8.59 mW) | rebuilt tile sign-off run |
 | Top power | | 145.07 mW on the bench workload, each tile counted with its own 8.59 mW | third build's top sign-off run |
-| DRC and LVS | no class of error beyond a stock block's | tile clean (0 violations, 11,309 markers in stock-block rules); top: DRC deck clean on the windows that the run drew, LVS clean, routing without violation | tile sign-off run; top pass 15 second ECO sign-off run |
+| DRC and LVS | no class of error beyond a stock block's | tile clean (0 violations, 11,309 markers in stock-block rules); top: 0 violations on the 371 of 1,854 windows that the run drew (199,609 markers in the 19 stock-block rules), the GDS's wires traced to the cells' pins with no short and no open net (the kit has no LVS deck), routing passed | tile sign-off run; third build's top sign-off run |
 
 ## Building and testing
 
@@ -126,13 +126,11 @@ Closed:
   with the tiles' measured insertion, repairs slew and hold with the changed
   nets timed on placement estimates and routes the top again, then threshold
   swaps that keep every wire for the hold and slew that the rerouting left
-  (`eco_fix`), fill and GDS. Its whole sign-off run
-  (runs/2026-12-21-top-eco-estimates.rst, runs/signoff.csv) passes setup in
-  both modes at every corner, hold in func at every corner and in shift at SS
-  and TT, the clock checks (clock slew, port skew), capacitance, DRC on the
-  windows that the run drew, LVS, routing, the grid, IR drop, power,
-  equivalence, crossings and the function checks. The scan flush, SLVT and
-  floorplan checks pass on its final database.
+  (`eco_fix`), last threshold swaps for the clock-pin slew at TT and one
+  slew pin (`eco_trim`), fill and GDS. On the third build its whole sign-off
+  run ends SIGNOFF PASS with all 29 checks passed (runs/2026-12-22-rebuild.rst,
+  runs/signoff.csv). The scan flush, SLVT and floorplan checks pass on its
+  final database.
 - The project's own checks: scan flush, four-state reset, SLVT share,
   floorplan and chains, flat timing, flat skew and the register-file table,
   each with a self-test on bad inputs.
@@ -171,9 +169,6 @@ Open, each also listed in `signoff/pending` where sign-off judges it:
 - The register slice is not held in four byte columns: one region per byte
   stopped global placement (GPL-0301).
 - Cell counts are over the estimates at both levels (see above).
-- The targets table above still gives the recorded pass 15's figures for
-  the top's setup, hold, IR drop, power and DRC; the third build's sign-off
-  run gives setup +6.9 ps, hold +1.2 ps and 145.07 mW (runs/signoff.csv).
 
 Mutant survivors (`signoff run --only bench,mutants` at both levels,
 2026-12-20). On the top, 48 of 50 are caught, against 45 before the bench
