@@ -95,7 +95,9 @@ cycle ``s`` passes through these stages.
 
 A store loads the tile's staging register at edge ``s+4`` from operand a after
 the bypass, and ``st_data`` and ``st_strb`` at edge ``s+5``. The top loads
-``st_valid`` at the same edge.
+``st_valid`` at the same edge. ``st_data`` then holds until the next store,
+while ``st_strb`` loads zero at every edge ``s+5`` that follows no store, so the
+strobes are high only in the store's own cycle.
 
 A compact or splice loads the tile's gather register at edge ``s+4``. The
 network input register at the centre loads at edge ``s+5``, its output
@@ -218,6 +220,12 @@ Tile ports
 Every tile input goes straight to a flop, and every output comes from a flop,
 except that the lane-enable flop forces ``cmp_bits``, ``fault_bits``,
 ``gather_data`` and ``st_strb`` to zero.
+
+The compare register loads at every edge. At edge ``s+4`` of a compare it
+takes each element's result at the element's lowest byte and zero at its
+other bytes, and at every other edge it loads zero, so ``cmp_bits`` is zero in
+every cycle that follows no compare. The gather register holds between the
+compacts and splices that load it.
 
 .. list-table::
    :header-rows: 1
@@ -709,8 +717,11 @@ rather than at the next edge.
 Each tile receives the core reset on ``core_rst_n`` from a flop of its own at
 the top, and registers it again, so a tile enters and leaves reset two edges
 after the top. In that edge a
-tile can still write its register slice, which does no harm because the
-vector registers are not defined after a reset. The lane clock gate is held open
+tile can still complete a write already accepted into its pipeline, which
+does no harm because the vector registers are not defined after a reset. A
+tile drops every operation, load write and scatter write presented while its
+reset register holds zero, and accepts them again from the cycle in which it
+first holds one. The lane clock gate is held open
 while the tile is in reset, so a disabled lane clears its valid bits as well.
 
 Either reset can be asserted alone, and the other domain keeps running.

@@ -60,3 +60,12 @@ reason = "the flow swaps every flop for a mux-D scan flop after synthesis and st
 what = "unread_input"
 names = ["mask_mac[1]", "mask_mac[3]"]
 reason = "MAC-slot elements are 16 or 32 bits wide and take the predicate bit of their lowest byte, so bytes 1 and 3 of the MAC mask are never read; the port keeps the width of the other byte masks"
+
+# the tile alone, with its outputs checked in every cycle; the store_hold run expects st_strb to
+# hold between stores, which the specification rules out, and is left out as a listed miss
+[[extra_bench]]
+top = "vxu_lane_tb"
+files = ["tb/vxu_lane_tb.sv"]
+plusargs = ["+test=alu +seed=1", "+test=mac +seed=2", "+test=compare +seed=3", "+test=store +seed=4",
+            "+test=gather +seed=5", "+test=loads +seed=6", "+test=lanes +seed=7", "+test=reset +seed=8",
+            "+test=random +seed=1", "+test=random +seed=2 +gaps=0", "+test=random +seed=3 +gaps=40"]
