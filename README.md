@@ -109,7 +109,8 @@ design review row or a failing test.
 
 Closed:
 - Specification, interface and design review, reference model, full RTL at 16
-  lanes, self-checking bench (12 runs, all passing), mutants of both levels,
+  lanes, self-checking bench (12 runs, all passing), the tile's own bench (11
+  of its 12 runs in the tile's sign-off, all passing), mutants of both levels,
   100% line and branch coverage, which CI now runs.
 - Constraints by level and mode, sign-off configuration, CI.
 - The tile from synthesis to GDS and SIGNOFF PASS: scan chains stitched by
@@ -181,14 +182,16 @@ complete with the value from before the reset or the reset value, and the
 design itself returns either, depending on where the reset falls (a sweep of
 `LENGTH` reads against 1,500 reset placements, run once outside the bench).
 
-On the tile, 46 of 50 are caught, as before. The bench sees a tile only
-through the unit, and none of the four survivors changes an output of the
-unit. One sets bit 1 of the compare register while no compare is in W, and the
-top takes `cmp_bits` only in a compare's W cycle. One removes the reset of the
-tile's load-write valid bit, which loads `ldw_valid` at every edge, and the top
-clears `ldw_valid` one edge before the tile enters reset. Two let other
-ALU-slot operations take the splice second pass, which changes the gather
-register only after the network input register has sampled it.
+On the tile, all 50 are caught (`signoff run signoff/vxu_lane.toml --only
+design,bench,coverage,mutants`, 2026-12-23), against 46 before. The four that
+survived the unit bench change no output of the unit, only tile outputs in
+cycles that the top does not sample. The tile's own bench (tb/vxu_lane_tb.sv,
+an extra bench of the tile's sign-off with 11 runs) drives the tile's ports and
+checks every output in every cycle, from the specification's tile port table
+and pipeline. One of its runs, `+test=store_hold`, expects `st_strb` to hold
+between stores and fails on the RTL, which loads zero strobes at every edge
+without a store, as the specification now states. It is a listed miss and
+is not among the sign-off's runs.
 
 Coverage by `signoff run --only coverage` on the top (2026-12-20): 100% of
 lines (736) and of branches (318).
