@@ -73,7 +73,7 @@ build/$(2)/synth.v: build/$(2)/stamps/synth.sha
 
 build/$(2)/stamps/floorplan.sha: FORCE build/$(2)/synth.v $(5)
 	@$(STAMP) $$@ build/$(2)/synth.v $(4) flow/floorplan.tcl flow/scan_swap.tcl flow/pin_procs.tcl \
-	  $(FLOW_COMMON) $$(sort $$(filter-out %/backend.tcl %/clock.tcl %/scan.tcl %/eco_clock.tcl %/tile_view.tcl %/eco_settings.tcl,$$(wildcard flow/$(2)/*.tcl))) $(5)
+	  $(FLOW_COMMON) $$(sort $$(filter-out %/backend.tcl %/clock.tcl %/scan.tcl %/eco_clock.tcl %/eco_fix_clock.tcl %/tile_view.tcl %/eco_settings.tcl,$$(wildcard flow/$(2)/*.tcl))) $(5)
 
 build/$(2)/floorplan.odb: build/$(2)/stamps/floorplan.sha
 	rm -f $$@
@@ -127,7 +127,8 @@ build/$(2)/eco.odb: build/$(2)/stamps/eco.sha
 build/$(2)/stamps/eco_fix.sha: FORCE build/$(2)/eco.odb $(5) $(6)
 	@$(STAMP) $$@ build/$(2)/eco.odb build/$(2)/eco.spef $(4) flow/eco_fix.tcl flow/eco_procs.tcl \
 	  flow/hold_fix.tcl flow/stage_report.tcl flow/early_views.tcl $(FLOW_COMMON) flow/$(2)/settings.tcl \
-	  flow/$(2)/backend.tcl $$(wildcard flow/$(2)/eco_clock.tcl flow/$(2)/tile_view.tcl flow/$(2)/eco_settings.tcl) $(5) $(6)
+	  flow/$(2)/backend.tcl $$(wildcard flow/$(2)/eco_clock.tcl flow/$(2)/eco_fix_clock.tcl flow/$(2)/tile_view.tcl \
+	  flow/$(2)/eco_settings.tcl) $(5) $(6)
 
 build/$(2)/eco_fix.odb: build/$(2)/stamps/eco_fix.sha
 	rm -f $$@

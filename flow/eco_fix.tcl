@@ -64,7 +64,19 @@ if {$hold < 0 || $electrical > 0} {
 set clock_trim [expr {$routing && [info exists eco_fix_clock_window_ps]}]
 if {$clock_trim} {
   source $::env(FLOW_DIR)/$design/eco_clock.tcl
-  incr swapped [eco_trim_clock_late $eco_clock_corner $eco_tile_clock_paths_ps $eco_fix_setup_floor_ps 12]
+  # A level that can trim both edges of its clock here keeps that in eco_fix_clock.tcl, which turns
+  # it on with eco_fix_clock_edges.
+  set clock_edges 0
+  if {[file exists $::env(FLOW_DIR)/$design/eco_fix_clock.tcl]} {
+    source $::env(FLOW_DIR)/$design/eco_fix_clock.tcl
+    set clock_edges $eco_fix_clock_edges
+  }
+  if {$clock_edges} {
+    incr swapped [eco_trim_clock_late_edges $eco_clock_corner $eco_tile_clock_edge_paths_ps \
+      $eco_fix_setup_floor_ps 24]
+  } else {
+    incr swapped [eco_trim_clock_late $eco_clock_corner $eco_tile_clock_paths_ps $eco_fix_setup_floor_ps 12]
+  }
   report_stage "clock trim"
   set hold [sta::worst_slack -min]
 }
@@ -114,8 +126,16 @@ foreach inst [$block getInsts] {
 set new_cells {}
 if {$clock_trim} {
   set before [lmap cell [get_cells -quiet eco_clock_delay_*] {get_full_name $cell}]
-  eco_balance_clock $eco_fix_clock_window_ps $eco_clock_step_ps $eco_clock_delay_buffer $eco_clock_corner \
-    $eco_tile_clock_paths_ps ceil
+  if {$clock_edges} {
+    for {set pass 1} {$pass <= $eco_fix_edge_passes} {incr pass} {
+      puts "eco_fix: clock balance on both edges, pass $pass"
+      eco_balance_clock_edges $eco_fix_edge_window_ps $eco_clock_step_ps $eco_clock_delay_buffer \
+        $eco_clock_corner $eco_tile_clock_edge_paths_ps
+    }
+  } else {
+    eco_balance_clock $eco_fix_clock_window_ps $eco_clock_step_ps $eco_clock_delay_buffer $eco_clock_corner \
+      $eco_tile_clock_paths_ps ceil
+  }
   foreach cell [get_cells -quiet eco_clock_delay_*] {
     if {[lsearch -exact $before [get_full_name $cell]] < 0} {
       lappend new_cells [get_full_name $cell]
@@ -206,8 +226,13 @@ write_swapped $build/eco_fix_routed.odb $build/eco_fix.odb
 read_extracted $build/eco_fix.spef
 report_stage "eco fix"
 if {$clock_trim} {
-  lassign [eco_flat_span [eco_clock_flat_sinks [eco_clock_tree] $eco_clock_corner $eco_tile_clock_paths_ps]] low high
-  puts [format "eco_fix: clk flat arrivals %.1f to %.1f ps at %s on the extracted wires, skew %.1f ps" \
-    $low $high $eco_clock_corner [expr {$high - $low}]]
+  if {$clock_edges} {
+    puts "eco_fix: clk flat arrivals at $eco_clock_corner on the extracted wires: [eco_edge_report \
+      [eco_edge_spans [eco_edge_sinks [eco_clock_tree] $eco_clock_corner $eco_tile_clock_edge_paths_ps]]]"
+  } else {
+    lassign [eco_flat_span [eco_clock_flat_sinks [eco_clock_tree] $eco_clock_corner $eco_tile_clock_paths_ps]] low high
+    puts [format "eco_fix: clk flat arrivals %.1f to %.1f ps at %s on the extracted wires, skew %.1f ps" \
+      $low $high $eco_clock_corner [expr {$high - $low}]]
+  }
 }
 write_fix_reports

@@ -93,6 +93,15 @@ proc swap_slew_inputs {setup_floor_ps limit_ps margin_ps} {
 }
 
 set swaps {}
+
+# hold misses left by eco_fix's rerouting
+# eco_fix routes its hold cells' nets after it has timed them on estimates, and on the both-edge clock
+# trim one scan input came out 1.4 ps short at FF. Clock-path swaps keep every wire.
+if {[sta::worst_slack -min] < 0} {
+  swap_hold_clocks $eco_fix_setup_floor_ps 3
+  report_stage "hold swaps"
+}
+
 set electrical [electrical_violations]
 puts "eco_trim: $electrical slew and capacitance violations on eco_fix's wires"
 if {$electrical > 0} {
