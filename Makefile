@@ -201,6 +201,15 @@ build/vxu/eco_trim.odb: build/vxu/stamps/eco_trim.sha
 	rm -f $@
 	$(call run_stage,build/vxu,eco_trim,CORNERS="SS TT FF" $(top_OPENROAD) flow/eco_trim.tcl)
 
+# Report of the rise-to-fall lag along the top's clock tree (scripts/clock_edge_report.tcl), on a
+# database after the tree: CLOCK_DB, with CLOCK_SPEF for a routed one. No limit is judged.
+CLOCK_DB ?= build/vxu/cts.odb
+CLOCK_SPEF ?=
+.PHONY: report-clock-edges
+report-clock-edges:
+	env $(top_ENV) CORNERS=SS CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) $(OPENROAD) -no_init -no_splash \
+	  -threads $(THREADS) -exit scripts/clock_edge_report.tcl
+
 FORCE:
 
 # checks and continuous integration
