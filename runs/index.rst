@@ -418,3 +418,36 @@ figure that the stage does not measure.
      - 0
      - 104,652.8
      - runs/2026-12-22-rebuild.rst
+   * - 2026-12-23 tile, fourth build
+     - vxu_lane
+     - synthesis to views again from the committed files on a slower machine; every flow figure repeats the third build's; whole ``signoff run`` with the tile's own bench: SIGNOFF PASS, 26 checks passed
+     - +5.358 (sign-off, every mode and corner)
+     - 0.0
+     - -5.7
+     - +6.955 (sign-off, every mode and corner)
+     - 0 router markers; sign-off drc passes
+     - 0
+     - 3,374.2
+     - runs/2026-12-23-clock-edges.rst
+   * - 2026-12-23 top, fourth build
+     - vxu
+     - global route and its repairs, figures as the third build's; detailed routing started, not finished on this machine
+     - +3.0 (after the tree)
+     - 0.0
+     - -9.6
+     - +8.2 (after the tree)
+     - n/m
+     - 0
+     - 104,606.1
+     - runs/2026-12-23-clock-edges.rst
+   * - 2026-12-23 top tree trials A and B
+     - vxu
+     - clock tree only, on the fourth build's placement, delay steps of BUFx4f (A) and of INVx2 pairs (B): falling-edge lag of the top's registers 24.3 to 52.5 ps (A) and -10.7 to 16.3 ps (B), against 35.1 to 76.0 ps with BUFx4
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - runs/2026-12-23-clock-edges.rst

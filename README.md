@@ -90,6 +90,9 @@ reset check (`check-reset-x`), flat timing across both levels at SS and FF
 with the cross-level budget table (`check-flat-timing`), the flat core clock
 skew (`check-skew`) and the register-file port table (`check-regfile`).
 `make handoff` collects the hand-off views under `build/handoff/`.
+`make report-clock-edges CLOCK_DB=...` (with `CLOCK_SPEF=...` on a routed
+database) prints where the falling edge of `clk` falls behind the rising edge
+along the top's tree, by cell master and sink; it is a report, with no limit.
 
 ## Documents
 
@@ -145,7 +148,12 @@ Open, each also listed in `signoff/pending` where sign-off judges it:
 - The build folder was lost with two changes of machine. Both levels were
   built again from the committed files with `make` alone, and every flow
   figure of both levels repeats the previous build's
-  (runs/2026-12-22-rebuild.rst).
+  (runs/2026-12-22-rebuild.rst). After a third change, to a slower machine,
+  the fourth build (runs/2026-12-23-clock-edges.rst) repeated the tile's
+  every flow figure and its SIGNOFF PASS, now with the tile's own bench in
+  the run, and the top's figures through its clock tree; the top's routing
+  alone takes longer there than a session, so its later stages and sign-off
+  did not run on that machine.
 - The ECO lays every wire again after its clock balance and hold cells: on
   the rebuilt top its rerouting moved the flat `clk` arrivals from the
   expected 720.4 to 798.9 ps to 683.0 to 805.3 ps at SS and left hold at
@@ -159,7 +167,15 @@ Open, each also listed in `signoff/pending` where sign-off judges it:
   edge and 84.8 ps on the rising edge (113.4 ps with each pin's own edge),
   92.7 ps at FF: the top's tree delays the falling edge by 38.4 ps more at
   its earliest register and 64.1 ps more at its latest, and the ECO's
-  balance and `eco_fix`'s clock trim balance rising arrivals only.
+  balance and `eco_fix`'s clock trim balance rising arrivals only. Cause
+  (`make report-clock-edges` on the fourth build's tree at SS): each BUFx4
+  delay step adds 4.04 ps of falling-edge lag, against 1.13 ps for a BUFx12f
+  of the structure, and the balance's steps go to the top's branches, not
+  to the tiles'; the centre column's registers take 59 ps of lag from their
+  14 steps. A trial tree with BUFx4f steps (1.69 ps each) narrowed the lag
+  over all sinks from about 49 to 28 ps; not yet in the flow. Three runs of a
+  trim on both edges in `eco_fix` gave no signed-off database (the first:
+  80.5 ps rising, 110.8 ps falling), and it is off.
 - Flat timing on the third build (`make check-flat-timing`, reported
   only): setup -14.7 ps at SS on 10 endpoints of the load return into tile
   7 (`ld_data[239]` to `load_l0[15]`), whose top side takes 290.5 ps
@@ -183,7 +199,9 @@ design itself returns either, depending on where the reset falls (a sweep of
 `LENGTH` reads against 1,500 reset placements, run once outside the bench).
 
 On the tile, all 50 are caught (`signoff run signoff/vxu_lane.toml --only
-design,bench,coverage,mutants`, 2026-12-23), against 46 before. The four that
+design,bench,coverage,mutants`, 2026-12-23), against 46 before; the fourth
+build's whole tile sign-off run caught 30 of 30 and 20 of 20 control mutants,
+93.3% and 90.0% by the unit bench alone. The four that
 survived the unit bench change no output of the unit, only tile outputs in
 cycles that the top does not sample. The tile's own bench (tb/vxu_lane_tb.sv,
 an extra bench of the tile's sign-off with 11 runs) drives the tile's ports and
