@@ -142,8 +142,10 @@ figures repeat the third build's: after the tree's timing repair setup
 +3.0 ps and hold +8.2 ps, 40,392 cells, 210 delay buffers; at global route
 after its repairs setup -9.6 ps and hold -13.6 ps, 41,023 cells, no
 overflow on any layer (M2 23.5%, M4 20.6% of the resources used). Its
-detailed routing, which took 6,706 s on the third build's machine, was
-still running at the end of this record; the stop ends it.
+detailed routing (6,706 s on the third build's machine, about 4.5 hours
+here at the tile's slowdown) was stopped in its first iteration: it could
+not end before the session did, and a stopped routing starts again from
+the tree's database.
 
 Tile sign-off with its own bench
 --------------------------------
@@ -206,7 +208,11 @@ registers add about 10 to 22 ps of their own (the third build's measured
 paths, 223.4 to 244.4 ps rising and 233.5 to 266.9 ps falling). The
 balance steps a branch's rising arrival only, so each step that brings a
 branch up to the tiles' rising arrival takes its falling arrival about
-4 ps further: the cause of the flat falling-edge spread.
+4 ps further: the cause of the flat falling-edge spread. These are the
+tree stage's figures on placement estimates; the ECO stages add BUFx4 steps
+of their own (``eco_clock_delay_buffer``) and their rerouting moves the
+arrivals again, which is why the final database's most lagging sinks (the
+network's output words, above) are not the tree's (the centre column).
 
 Two trials of the clock-tree stage on the fourth build's placement, each
 with a copy of the flow in its own build folder (``build/trial_a``,
@@ -248,6 +254,37 @@ pairs (B), where the top's registers now lag less than the tiles'. A
 matches the top's lag to the tiles' best. Neither trial went further than
 the tree; the rising spreads above are before the ECO's balance on
 extracted wires, which sets the final window.
+
+A third trial, C, ran the whole clock-tree stage with BUFx4f steps (its
+timing repair included) and then the routing stage through global route
+and its repairs (``build/trial_c``, 10 threads, where the flow's runs use
+12; the stage cut before detailed routing), beside the continuous-integration
+run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fourth build (BUFx4)
+     - Trial C (BUFx4f)
+   * - After the tree's timing repair: setup, hold, cells
+     - +3.0 ps, +8.2 ps, 40,392
+     - +1.8 ps, +8.5 ps, 40,473
+   * - Top registers' lag at SS (report, after the repair)
+     - 35.1 to 76.0 ps
+     - 24.5 to 52.8 ps
+   * - Global route, before its repairs: setup, hold
+     - -137.9 ps, -42.7 ps
+     - -126.3 ps, -37.3 ps
+   * - Global route, after its repairs: setup (TNS), hold, cells
+     - -9.6 ps (-28.4 ps), -13.6 ps, 41,023
+     - -12.5 ps (-25.7 ps), -6.7 ps, 41,273
+   * - Global-route overflow
+     - 0
+     - 0
+
+The BUFx4f steps cost nothing that global route shows beyond 2.9 ps of
+worst setup, with less total negative setup and 6.9 ps more hold.
 
 Not changed in the flow: the delay step stays BUFx4 (in the tree and in the
 ECO stages' ``eco_clock_delay_buffer``), so that the committed flow builds

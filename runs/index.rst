@@ -431,7 +431,7 @@ figure that the stage does not measure.
      - runs/2026-12-23-clock-edges.rst
    * - 2026-12-23 top, fourth build
      - vxu
-     - global route and its repairs, figures as the third build's; detailed routing started, not finished on this machine
+     - global route and its repairs, figures as the third build's; detailed routing stopped in its first iteration (longer than a session on this machine)
      - +3.0 (after the tree)
      - 0.0
      - -9.6
@@ -450,4 +450,15 @@ figure that the stage does not measure.
      - n/m
      - n/m
      - n/m
+     - runs/2026-12-23-clock-edges.rst
+   * - 2026-12-23 top tree trial C
+     - vxu
+     - clock tree with BUFx4f delay steps and its timing repair, then global route and its repairs, on the fourth build's placement; top registers' falling-edge lag 24.5 to 52.8 ps
+     - +1.8 (after the tree)
+     - -25.7 (global route)
+     - -12.5
+     - -6.7 (global route)
+     - n/m
+     - 0
+     - 104,635.8
      - runs/2026-12-23-clock-edges.rst

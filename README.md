@@ -173,7 +173,9 @@ Open, each also listed in `signoff/pending` where sign-off judges it:
   of the structure, and the balance's steps go to the top's branches, not
   to the tiles'; the centre column's registers take 59 ps of lag from their
   14 steps. A trial tree with BUFx4f steps (1.69 ps each) narrowed the lag
-  over all sinks from about 49 to 28 ps; not yet in the flow. Three runs of a
+  over all sinks from about 49 to 28 ps, and at global route read setup
+  -12.5 ps and hold -6.7 ps against the flow's -9.6 and -13.6 ps; not yet
+  in the flow, since no top build with it has gone past global route. Three runs of a
   trim on both edges in `eco_fix` gave no signed-off database (the first:
   80.5 ps rising, 110.8 ps falling), and it is off.
 - Flat timing on the third build (`make check-flat-timing`, reported
