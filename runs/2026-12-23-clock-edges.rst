@@ -120,7 +120,7 @@ continuous-integration command ran beside the tile on a clone of 944698d
 with an empty ``HOME`` (``THREADS=2 SIGNOFF_JOBS=2``).
 
 The machine is an Intel Xeon at 2.0 GHz with 15 cores, where the third
-build's was an AMD EPYC: CI took 1,286 s (PASS, beside the tile's build),
+build's was an AMD EPYC: CI took 1,286 s (PASS on 944698d, beside the tile's build; PASS again in 1,388 s on 9aecdf9, beside trial C),
 and the tile's detailed routing 2.4 times as long as there.
 
 Tile stage times (wall clock, 8 threads; the continuous-integration run
