@@ -21,7 +21,8 @@
     "rtl/vxu_reset_sync.sv",
     "rtl/vxu_skid.sv",
     "rtl/vxu_status.sv",
-    "rtl/vxu_sync.sv"
+    "rtl/vxu_sync.sv",
+    "rtl/vxu_sync_free.sv"
   ],
   "inc": [],
   "clocks": [

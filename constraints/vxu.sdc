@@ -67,7 +67,11 @@ if {$mode eq "func" && [llength $scan_lockups] > 0} {
 }
 
 # port drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# VXU_VIEWS leaves the drivers out of the timing views, because write_timing_model adds a port's
+# driver into every arc from it.
+if {![info exists ::env(VXU_VIEWS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -159,14 +163,11 @@ set held [get_cells u_handshake.held_*]
 set_max_delay 1176 -ignore_clock_latency -from $held -to [get_clocks clk]
 set_false_path -hold -from $held -to [get_clocks clk]
 
-# Read data is stable from the acknowledge until the request falls, and fclk loads it two edges after
-# the acknowledge reaches its first synchronizer stage.
+# Read data and the flag that the access was not performed are loaded at the edge at which the core
+# first sees the request, together with the rise of the acknowledge, and then stay until the next
+# request, since neither the acknowledge nor the request synchronizer is reset by the core reset. fclk
+# loads them two edges after the acknowledge reaches its first synchronizer stage, and the request
+# falls only after that.
 set read_data [get_cells u_handshake.result*]
 set_max_delay 1176 -ignore_clock_latency -from $read_data -to [get_clocks fclk]
 set_false_path -hold -from $read_data -to [get_clocks fclk]
-
-# core reset state
-# The flag that the core is out of reset enters a two-stage synchronizer in fclk.
-set core_up_sync [get_pins u_handshake.u_core_up_sync.stage*/D]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to $core_up_sync
-set_false_path -hold -from [get_clocks clk] -to $core_up_sync

@@ -355,7 +355,8 @@ module vxu
   );
 
   // status return
-  logic sts_valid_q;
+  logic        sts_valid_q;
+  logic [15:0] sts_data_q;
 
   vxu_status u_status (
     .clk           (clk),
@@ -368,7 +369,7 @@ module vxu
     .ld_fault      (ld_fault_event),
     .ld_drop       (ld_drop),
     .sts_valid_q   (sts_valid_q),
-    .sts_data      (sts_data)
+    .sts_data      (sts_data_q)
   );
 
   // core-domain registers
@@ -404,30 +405,27 @@ module vxu
 
   // clock-domain crossing
   logic             core_start;
-  logic             core_abort;
   logic             core_write;
   logic [2:0]       core_index;
   logic [LANES-1:0] core_wdata;
   logic             core_ready;
   logic             core_complete;
   logic [31:0]      core_result;
-  logic             core_up;
+  logic             core_error;
 
   vxu_cdc_handshake u_handshake (
     .fclk         (fclk),
     .frst_n       (frst_n),
     .frst_sync_n  (fabric_rst_sync_n),
     .start        (core_start),
-    .abort        (core_abort),
     .start_write  (core_write),
     .start_index  (core_index),
     .start_wdata  (core_wdata),
     .ready        (core_ready),
     .complete     (core_complete),
     .result       (core_result),
-    .core_up_sync (core_up),
+    .result_error (core_error),
     .clk          (clk),
-    .rst_n        (rst_n),
     .rst_sync_n   (core_rst_sync_n),
     .access       (access),
     .access_write (access_write),
@@ -452,12 +450,11 @@ module vxu
     .hrdata        (hrdata),
     .hreadyout_q   (hreadyout_q),
     .hresp         (hresp),
-    .core_up       (core_up),
     .core_ready    (core_ready),
     .core_complete (core_complete),
     .core_result   (core_result),
+    .core_error    (core_error),
     .core_start    (core_start),
-    .core_abort    (core_abort),
     .core_write    (core_write),
     .core_index    (core_index),
     .core_wdata    (core_wdata)
@@ -519,11 +516,13 @@ module vxu
     );
   end
 
-  // Outputs that a reset must silence at once pass one gate with the raw reset pin.
-  assign iss_ready = iss_ready_q & rst_n;
-  assign sts_valid = sts_valid_q & rst_n;
-  assign st_valid = st_valid_q & rst_n;
-  assign hreadyout = hreadyout_q & frst_n;
+  // Outputs that a reset forces pass one gate with the output of their domain's reset synchronizer,
+  // which falls with the reset pin and rises only once the logic behind them has left reset.
+  assign iss_ready = iss_ready_q & core_rst_sync_n;
+  assign sts_valid = sts_valid_q & core_rst_sync_n;
+  assign sts_data = sts_data_q & {16{core_rst_sync_n}};
+  assign st_valid = st_valid_q & core_rst_sync_n;
+  assign hreadyout = hreadyout_q & fabric_rst_sync_n;
 
   // scan chains are stitched by the flow
   assign scan_out = '0;

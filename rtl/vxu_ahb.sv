@@ -17,12 +17,11 @@ module vxu_ahb
   output logic             hresp,
 
   // core-domain registers through the handshake
-  input  logic             core_up,
   input  logic             core_ready,
   input  logic             core_complete,
   input  logic [31:0]      core_result,
+  input  logic             core_error,
   output logic             core_start,
-  output logic             core_abort,
   output logic             core_write,
   output logic [2:0]       core_index,
   output logic [LANES-1:0] core_wdata
@@ -54,11 +53,12 @@ module vxu_ahb
   assign is_id = (haddr == 8'h00);
   assign is_scratch = (haddr == 8'h04);
   assign is_core = (haddr[1:0] == 2'b00) && (haddr >= 8'h08) && (haddr <= 8'h18);
-  assign bad = (hsize != 3'b010) || !(is_id || is_scratch || is_core) || (is_core && !core_up);
+  assign bad = (hsize != 3'b010) || !(is_id || is_scratch || is_core);
 
   // handshake requests
-  assign core_start = (state == S_START) && core_up && core_ready;
-  assign core_abort = (state == S_WAIT) && !core_complete && !core_up;
+  // Whether a core-domain access is performed is decided in the core domain alone, and comes back
+  // with the acknowledge as core_error.
+  assign core_start = (state == S_START) && core_ready;
   assign core_write = access_write;
   assign core_index = access_index;
   assign core_wdata = hwdata[LANES-1:0];
@@ -111,24 +111,22 @@ module vxu_ahb
         end
 
         S_START: begin
-          if (!core_up) begin
-            state <= S_ERROR;
-            hresp <= 1'b1;
-          end else if (core_ready) begin
+          if (core_ready) begin
             state <= S_WAIT;
           end
         end
 
+        // first cycle of the error response when the core was in reset at the access
         S_WAIT: begin
-          if (core_complete) begin
+          if (core_complete && core_error) begin
+            state <= S_ERROR;
+            hresp <= 1'b1;
+          end else if (core_complete) begin
             state <= S_IDLE;
             hreadyout_q <= 1'b1;
             if (!access_write) begin
               hrdata <= core_result;
             end
-          end else if (!core_up) begin
-            state <= S_ERROR;
-            hresp <= 1'b1;
           end
         end
       endcase

@@ -6,18 +6,16 @@ module vxu_cdc_handshake
   input  logic             frst_n,
   input  logic             frst_sync_n,
   input  logic             start,
-  input  logic             abort,
   input  logic             start_write,
   input  logic [2:0]       start_index,
   input  logic [LANES-1:0] start_wdata,
   output logic             ready,
   output logic             complete,
   output logic [31:0]      result,
-  output logic             core_up_sync,
+  output logic             result_error,
 
   // core side
   input  logic             clk,
-  input  logic             rst_n,
   input  logic             rst_sync_n,
   output logic             access,
   output logic             access_write,
@@ -30,7 +28,7 @@ module vxu_cdc_handshake
   logic acknowledge;
   logic request_sync;
   logic acknowledge_sync;
-  logic core_up;
+  logic take;
 
   // held request, without reset, so a fabric reset can never change a write the core is taking
   logic             held_write;
@@ -50,7 +48,7 @@ module vxu_cdc_handshake
       request <= 1'b0;
     end else if (start) begin
       request <= 1'b1;
-    end else if (complete || abort) begin
+    end else if (complete) begin
       request <= 1'b0;
     end
   end
@@ -69,39 +67,33 @@ module vxu_cdc_handshake
   assign ready = !request && !acknowledge_sync;
   assign complete = request && acknowledge_sync;
 
-  vxu_sync u_core_up_sync (
-    .clk   (fclk),
-    .rst_n (frst_n),
-    .d     (core_up),
-    .q     (core_up_sync)
-  );
-
   // core side
-  vxu_sync u_request_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (request),
-    .q     (request_sync)
+  // Neither the request synchronizer nor the acknowledge is reset by the core reset: the acknowledge
+  // follows the synchronized request in reset too, so a core reset never cuts a handshake, and the
+  // core decides once for each request, at the edge at which it first sees it, whether the access is
+  // performed. After a core reset the core never takes again a request that it saw before it.
+  vxu_sync_free u_request_sync (
+    .clk (clk),
+    .d   (request),
+    .q   (request_sync)
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      acknowledge <= 1'b0;
-      core_up <= 1'b0;
-    end else begin
-      acknowledge <= request_sync;
-      core_up <= 1'b1;
-    end
+    acknowledge <= request_sync;
   end
 
-  assign access = request_sync && !acknowledge;
+  // A request seen while the core is in reset is not performed: result_error, loaded beside the read
+  // data, tells the fabric side to answer ERROR.
+  assign take = request_sync && !acknowledge;
+  assign access = take && rst_sync_n;
   assign access_write = held_write;
   assign access_index = held_index;
   assign access_wdata = held_wdata;
 
   always_ff @(posedge clk) begin
-    if (access) begin
+    if (take) begin
       result <= access_rdata;
+      result_error <= !rst_sync_n;
     end
   end
 
