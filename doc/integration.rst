@@ -83,9 +83,9 @@ the pin, so an output is valid at the pin by the period less that delay and
 less the setup uncertainty. Both count from the mean arrival of the clock at
 the unit's port registers. Minimum delays are 0 ps at every port.
 
-Every output comes from a flop. ``iss_ready``, ``sts_valid``, ``st_valid`` and
-``hreadyout`` then pass one gate that forces them inactive while their
-domain's reset is asserted. No output depends on an input in the same cycle.
+Every output comes from a flop, and the outputs that a reset forces to 0 (see
+Clocks and resets) pass one AND gate after it with the synchronized reset of
+their domain. No output depends on an input in the same cycle.
 
 Bits ``32i`` to ``32i+31`` of ``ld_data`` and ``st_data``, and bits ``4i`` to
 ``4i+3`` of ``ld_fault`` and ``st_strb``, have their pins directly below tile
@@ -131,6 +131,12 @@ Resets section of the Figeac-VXU interface. A release closer to the edge can
 take effect one cycle later. During a core reset the unit accepts no pair,
 returns no status and ignores load returns, so the scheduler and the
 load-store unit can keep running through it.
+
+``iss_ready``, ``sts_valid``, ``st_valid`` and every bit of ``sts_data`` go to
+0 asynchronously when ``rst_n`` falls, and ``hreadyout`` when ``frst_n``
+falls. A neighbour that keeps running through a reset of the unit alone
+receives that reset from a flop on its own clock, or treats these outputs as
+asynchronous while the reset is asserted.
 
 Load-store unit
 ---------------
@@ -194,8 +200,9 @@ The unit is an AHB-Lite slave on ``fclk`` with 32-bit data. It decodes
 bytes. Only word accesses are accepted. The registers and their responses are
 given in the AHB-Lite registers section of the Figeac-VXU interface. A
 fabric-domain register answers without wait states. A core-domain register
-answers after a crossing into ``clk``, which takes up to about four cycles of
-each clock, and answers with ERROR while the core is in reset.
+answers after a crossing into ``clk``. The bound on its data phase, its need
+of a running ``clk`` and its response when it meets a core reset are given in
+the same section.
 
 To change the enabled lanes, software writes ``LANE_EN`` and polls
 ``CTRL_STATUS`` until bit 0 reads 0. ``LANE_EN`` then reads back the applied

@@ -130,9 +130,10 @@ All ports except the AHB-Lite group are synchronous to the rising edge of
 
 A transfer on the issue channel takes place at a rising edge of ``clk`` at
 which ``iss_valid`` and ``iss_ready`` are both 1. ``iss_op``,
-``iss_scalar_a`` and ``iss_scalar_b`` are sampled at that edge. ``iss_ready``
-comes from a register and never depends on ``iss_valid`` in the same cycle.
-The unit has a two-entry buffer at the channel, so ``iss_ready`` falls only
+``iss_scalar_a`` and ``iss_scalar_b`` are sampled at that edge. The scheduler
+may change or withdraw an offered pair at any edge at which it is not taken.
+``iss_ready`` comes from a register and never depends on ``iss_valid`` in the
+same cycle. The unit has a two-entry buffer at the channel, so ``iss_ready`` falls only
 when both entries are full.
 
 The load return and the store data have no back-pressure. ``ld_valid``,
@@ -312,7 +313,8 @@ Codes 0x00 to 0x0F write ``vd`` under the zeroing or merging rule. When the
 ALU and MAC slots of one pair both name the same ``vd``, the ALU slot's write
 is dropped and the register receives the MAC result. The same holds for a
 load, compact or splice in the ALU slot. Such a load still completes, reports
-done or fault and updates ``FFR``, but writes nothing.
+done or fault and updates ``FFR``, but writes nothing. An empty slot names no
+register.
 
 A compare writes every bit of ``P[pd]``. The bit at the lowest byte of an
 active element is the result of the comparison. Every other bit, including
@@ -352,7 +354,8 @@ last, inclusive, and places them from element 0 upward, followed by elements
 active element the result is ``vs2``.
 
 The result is then written into element ``j`` of ``vd`` when ``j`` lies
-inside the length, and elsewhere zeroed or merged. The predicate selects the
+inside the length, and elsewhere zeroed or merged. Word ``j`` lies inside the
+length when byte ``4j`` is below ``LEN``. The predicate selects the
 source elements and does not mask the write.
 
 MAC operations
@@ -427,7 +430,8 @@ Stores
 ------
 
 ``ST`` drives ``vs1`` on ``st_data`` and the active bytes on ``st_strb`` in the
-same cycle, with ``st_valid`` set. The strobes of a disabled lane are 0.
+same cycle, with ``st_valid`` set. In a disabled lane ``st_strb`` is 0 and
+``st_data`` keeps its earlier value.
 
 Status
 ------
@@ -530,8 +534,14 @@ Concurrent requests on one resource
        the old enables, and every later pair waits and sees the new ones
    * - A load return with no queue entry or the wrong tag
      - Dropped, reported in ``sts_data[15]``, counted in ``CTRL_STATUS``
-   * - An AHB-Lite access to a core-domain register while the core is in reset
-     - ERROR response
+   * - An AHB-Lite access to a core-domain register meets a core reset
+     - The core decides once, at the first ``clk`` edge at which it sees the
+       request. If it is in reset at that edge, the access has no effect and
+       ends with ERROR, and a read leaves ``hrdata`` unchanged. Otherwise the
+       access takes effect whole at that edge, a read returns the register's
+       value at that edge, and the access ends OKAY. A core reset after that
+       edge resets the registers as any later reset does. The core never
+       performs a request twice
    * - Two AHB-Lite writes to ``LANE_EN`` before the first is applied
      - The second replaces the first
    * - A status event and a drop in the same cycle
@@ -579,8 +589,8 @@ IDLE and BUSY transfers get a zero-wait OKAY response.
      - core
      - RO
      - 0x00000002
-     - Bit 0 lane-enable change pending, bit 1 idle (no operation in flight and load
-       queue empty), bits 5:2 load queue occupancy, bits 15:8 dropped returns,
+     - Bit 0 lane-enable change pending, bit 1 idle (no pair buffered or in flight,
+       and load queue empty), bits 5:2 load queue occupancy, bits 15:8 dropped returns,
        saturating at 255
    * - 0x10
      - ``LENGTH``
@@ -602,32 +612,45 @@ IDLE and BUSY transfers get a zero-wait OKAY response.
      - ``FFR[63:32]``
 
 Register bits not listed read as 0. A fabric-domain access completes
-without wait states. A core-domain access
-crosses into ``clk`` by a request and acknowledge handshake, and
-``hreadyout`` stays low until it completes, which takes up to about four
-``fclk`` and four ``clk`` cycles.
+without wait states. A core-domain access crosses into ``clk`` by a request
+and acknowledge handshake, and ``hreadyout`` stays low until it completes. The
+data phase ends at most five ``fclk`` and three ``clk`` cycles after the address
+phase, or six cycles of each clock when the access follows another
+core-domain access. An access that the core refuses because it is in reset
+ends with the two-cycle ERROR response one ``fclk`` cycle later than an OKAY
+would.
+
+The request rises at the first ``fclk`` edge after the address phase, or
+later while an earlier handshake is still returning to zero. It reaches the
+core through a two-stage synchronizer, and the core sees it at the third
+rising edge of ``clk`` after it rises. The handshake needs ``clk`` to run, also
+while the core is in reset. The outcome of an access that meets a core reset
+is given in the table of concurrent requests.
 
 Resets
 ------
 
 Each reset may be asserted alone, at any time, asynchronously.
 
-While ``rst_n`` is 0, ``iss_ready``, ``sts_valid`` and ``st_valid`` are 0
-from the moment it falls, ``ld_valid`` is ignored, and the skid buffer, the
+``iss_ready``, ``sts_valid`` and ``st_valid`` are 0 from the moment ``rst_n``
+falls until edge 3 of ``clk`` after it rises (edges are numbered as in the
+table below), also after a pulse of ``rst_n`` with no ``clk`` edge inside it.
+While ``rst_n`` is 0, ``ld_valid`` is ignored, and the skid buffer, the
 pipeline and the load queue are emptied. After ``rst_n`` rises, ``LEN`` is 64,
 ``LANE_EN`` is all ones, ``FFR`` is all ones and every predicate register is
 zero. The vector registers are not reset and hold unknown values until
-written. The AHB-Lite slave keeps working and answers an access to a
-core-domain register with ERROR. The fabric side sees the core reset through a
-synchronizer, so a core reset shorter than about three ``fclk`` cycles may go
-unseen. A core-domain access that meets such a reset waits and completes after
-it. A return on ``ld_valid`` sampled in the first three edges after
-``rst_n`` rises is ignored.
+written. The AHB-Lite slave keeps working through a core reset. A return on
+``ld_valid`` sampled in the first three edges after ``rst_n`` rises is
+ignored.
 
-While ``frst_n`` is 0, ``hreadyout`` is 0 from the moment it falls. The core
-keeps running and keeps all of its registers. A core-register access in flight
-is abandoned. A write in flight either takes effect whole or not at all, and
-never in part. ``SCRATCH`` returns to 0.
+``frst_n`` is the HRESETn of the unit's AHB-Lite bus, so the master is reset
+with it. ``hreadyout`` is 0 from the moment ``frst_n`` falls until edge 3 of
+``fclk`` after it rises, also after a pulse with no ``fclk`` edge inside it.
+The core keeps running and keeps all of its registers. A core-register access
+in flight is abandoned. A write abandoned by a fabric reset takes effect, if at
+all, by the second ``clk`` edge after the first ``fclk`` edge of the reset, or
+the third when a ``clk`` edge falls within a setup time of that ``fclk`` edge.
+It never takes effect in part. ``SCRATCH`` returns to 0.
 
 First cycles after a reset, with the reset rising at least a setup time before
 the next rising edge of its clock (edge 1):
@@ -641,10 +664,13 @@ the next rising edge of its clock (edge 1):
      - ``iss_ready`` is 1 after edge 3 of ``clk``, and a pair is accepted at edge 4
    * - ``ld_valid``
      - Sampled from edge 4 of ``clk``. With the queue empty, a return is dropped
-   * - AHB-Lite
+   * - AHB-Lite, after a fabric reset
      - ``hreadyout`` is 1 after edge 3 of ``fclk``, and an address phase is accepted at
        edge 4. A core-domain access waits in addition until the core has
        dropped the acknowledge of any handshake from before the reset
+   * - AHB-Lite, core-domain access after a core reset
+     - Performed when the core sees the request at edge 3 of ``clk`` or later.
+       Refused with ERROR when the core sees it at edge 2 or earlier
 
 Timing of results
 -----------------

@@ -706,13 +706,15 @@ Resets
      - Two stages, at the west end of the north band
 
 Each reset is asserted asynchronously and released through its synchronizer,
-whose output rises at the second rising edge after the reset pin rises.
-Control flops take a synchronous reset from the synchronizer output, because
-the ASAP7 scan flops have no asynchronous reset. Register-slice and pipeline
-data flops are not reset. ``iss_ready``, ``sts_valid``, ``st_valid`` and
-``hreadyout`` pass one gate after their flop that forces them low while the
-synchronizer output is low, so they fall as soon as the reset is asserted
-rather than at the next edge.
+whose output falls with the reset pin and rises at the second rising edge
+after the pin rises. Control flops take a synchronous reset from the
+synchronizer output, because the ASAP7 scan flops have no asynchronous reset.
+Register-slice and pipeline data flops are not reset. ``iss_ready``,
+``sts_valid``, ``st_valid`` and every bit of ``sts_data`` pass one AND gate
+with the output of the core reset synchronizer after their flop, and
+``hreadyout`` one with the output of the fabric reset synchronizer. They fall
+as soon as the reset is asserted and stay 0 until the flops behind them have
+left reset, also after a reset pulse with no clock edge inside it.
 
 Each tile receives the core reset on ``core_rst_n`` from a flop of its own at
 the top, and registers it again, so a tile enters and leaves reset two edges
@@ -735,7 +737,8 @@ Either reset can be asserted alone, and the other domain keeps running.
      - The skid buffer, the pipeline and the load queue are emptied. ``LEN``,
        ``LANE_EN``, ``FFR`` and the predicate registers return to their reset
        values, and the vector registers are left undefined. The AHB-Lite slave
-       keeps working and answers core-register accesses with ERROR.
+       keeps working, and a core-register access that reaches the core while
+       it is in reset is refused with ERROR.
    * - ``frst_n``
      - The AHB-Lite slave, ``SCRATCH`` and the fabric side of the crossings
        are reset, and a core-register access in flight is abandoned. The core
@@ -743,14 +746,21 @@ Either reset can be asserted alone, and the other domain keeps running.
 
 The behaviour at the ports during each reset, and the first cycle in which
 each port accepts after it ends, are given in the Resets section of the
-Figeac-VXU interface. The implementation rests on three points:
+Figeac-VXU interface, and the outcome of a core-register access that meets a
+core reset in its table of concurrent requests. The implementation rests on
+these points:
 
-- The fabric side learns that the core is in reset through a two-stage
-  synchronizer of the core reset into ``fclk``, and answers a core-register
-  access with ERROR meanwhile.
+- The core takes each request once, at the first ``clk`` edge at which the
+  synchronized request is high and the acknowledge is still low. At that edge
+  it performs the access only if its synchronized reset is high, and it loads
+  the read data and a flag that the access was refused, beside the rise of
+  the acknowledge. The fabric side answers ERROR when the flag is set.
+- Neither the request synchronizer nor the acknowledge is reset by the core
+  reset. A core reset therefore never cuts a handshake, and the core never
+  takes a request a second time.
 - The core writes a register from an AHB-Lite access whole, in one edge, from
-  data that the fabric side holds stable. A fabric reset in mid-handshake
-  therefore leaves the write either done or not started.
+  data that the fabric side holds in flops without reset. A fabric reset in
+  mid-handshake therefore leaves the write either done whole or not done.
 - After its reset the fabric side starts no transfer until it sees the
   acknowledge low, so a short reset cannot complete a new access on a stale
   acknowledge.
@@ -768,26 +778,33 @@ Clock-domain crossings
      - ``fclk`` to ``clk``
      - Four-phase request and acknowledge, with the data held in the fabric
        domain until the acknowledge
-   * - Read data
+   * - Read data and the refusal flag
      - ``clk`` to ``fclk``
-     - Held in the core domain from the acknowledge until the request falls
-   * - Core reset state
-     - ``clk`` to ``fclk``
-     - Two-stage synchronizer
+     - Loaded in the core domain with the rise of the acknowledge and held
+       until the core takes the next request
    * - ``rst_n`` and ``frst_n``
      - Pin to synchronizer
      - Asynchronous assertion, synchronized release
 
 Request and acknowledge each pass a two-stage synchronizer, and every
-synchronizer is instantiated through its wrapper module. Every path that
-crosses between the domains, and every path from a reset pin to its
+synchronizer is instantiated through its wrapper module. The request's
+synchronizer in ``clk`` has no reset, for the reason given under Resets. Every
+path that crosses between the domains, and every path from a reset pin to its
 synchronizer, is constrained by ``set_max_delay -ignore_clock_latency`` of at
 most 1,176 ps together with ``set_false_path -hold``. The bound is one period
 of the faster clock. A request is acted on no earlier than one ``clk`` period
-after the first synchronizer stage can capture it, and read data is used two
-``fclk`` edges after the acknowledge is first captured, so data that settles
-within 1,176 ps of its launch is stable when it is used. Hold is not checked
-on these paths because their data stays stable for the whole handshake.
+after the first synchronizer stage can capture it, and the read data and the
+refusal flag are used two ``fclk`` edges after the acknowledge is first
+captured, so data that settles within 1,176 ps of its launch is stable when it
+is used. Hold is not checked on these paths because their data stays stable
+for the whole handshake.
+
+The read data and the refusal flag change only at the edge at which the core
+takes a request. The next request rises only after the fabric side has used
+them and dropped the request, and no core reset clears the acknowledge or the
+request synchronizer, so a reset cannot make the core load them again in
+between. The sign-off configuration declares them a crossing qualified by the
+synchronized acknowledge on this ground.
 
 Scan
 ----

@@ -194,11 +194,8 @@ Mutant survivors (`signoff run --only bench,mutants` at both levels,
 took the fabric reset through the `scan_mode` bypass and checked that a load
 waits at issue behind an ALU or MAC write to its destination. Two survive,
 each removing the core reset from one stage of the request synchronizer of the
-AHB-Lite handshake. Neither changes a value that the interface fixes: a
-core-register read that meets a core reset of one to three `clk` cycles may
-complete with the value from before the reset or the reset value, and the
-design itself returns either, depending on where the reset falls (a sweep of
-`LENGTH` reads against 1,500 reset placements, run once outside the bench).
+AHB-Lite handshake. That synchronizer has no core reset in the present RTL, so
+neither mutant exists in it, and the mutant run has not been repeated on it.
 
 On the tile, all 50 are caught (`signoff run signoff/vxu_lane.toml --only
 design,bench,coverage,mutants`, 2026-12-23), against 46 before; the fourth
@@ -215,18 +212,6 @@ is not among the sign-off's runs.
 
 Coverage by `signoff run --only coverage` on the top (2026-12-20): 100% of
 lines (736) and of branches (318).
-
-Weaknesses found by probes and not covered by a test:
-
-- With `scan_mode` at 1, a fabric reset of one `fclk` edge leaves the
-  core-up synchronizer, which has no bypass, low for two more `fclk` edges, so
-  a core-register access in that window gets an ERROR response although the
-  core is running. No mode defines AHB-Lite accesses with `scan_mode` at 1, so
-  the case stays out of the bench; the probe that showed it failed with
-  `ahb read of 00000010: error response`.
-- Between the fall of `rst_n` and the next `clk` edge, `sts_data` keeps its
-  old value while `sts_valid` is already forced low. The interface forces only
-  the valid signals at once.
 
 Weaknesses found by analysis and not covered by a check:
 
