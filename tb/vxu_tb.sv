@@ -621,13 +621,8 @@ module vxu_tb;
 
   // edges since the core left reset
   int cycles_in_run;
-  logic rst_n_at_edge;
   int issue_reports;
   real last_issue_report_time;
-
-  // only the valid outputs are forced at once, so the status word is judged from the first edge in reset
-  always @(posedge clk)
-    rst_n_at_edge = rst_n;
 
   always @(clk_sample) begin
     cycle++;
@@ -636,7 +631,7 @@ module vxu_tb;
       if (!rst_n) begin
         if (iss_ready !== 1'b0 || sts_valid !== 1'b0 || st_valid !== 1'b0)
           fail($sformatf("in core reset: iss_ready %b sts_valid %b st_valid %b", iss_ready, sts_valid, st_valid));
-        if (!rst_n_at_edge && sts_data !== 16'h0)
+        if (sts_data !== 16'h0)
           fail($sformatf("in core reset: status %h", sts_data));
       end
       else begin
@@ -972,15 +967,15 @@ module vxu_tb;
   endtask
 
   // resets, asserted and released between clock edges
-  task automatic core_reset_assert();
-    #(clk_period / 2.0 - SKEW);
+  task automatic core_reset_assert(real after_edge = -1.0);
+    #((after_edge < 0.0 ? clk_period / 2.0 : after_edge) - SKEW);
     rst_n = 0;
     board.core_reset();
     lsu_blocked = 1;
     #(0.02);
-    if (iss_ready !== 1'b0 || sts_valid !== 1'b0 || st_valid !== 1'b0)
-      fail($sformatf("core reset: iss_ready %b sts_valid %b st_valid %b not low at once", iss_ready, sts_valid,
-                     st_valid));
+    if (iss_ready !== 1'b0 || sts_valid !== 1'b0 || st_valid !== 1'b0 || sts_data !== 16'h0)
+      fail($sformatf("core reset: iss_ready %b sts_valid %b st_valid %b status %h not low at once", iss_ready,
+                     sts_valid, st_valid, sts_data));
     @(posedge clk);
     #(SKEW);
   endtask
@@ -2429,6 +2424,369 @@ module vxu_tb;
     check_state();
   endtask
 
+  // reset pulses with no clock edge inside them
+  real fclk_edge_time;
+
+  always @(posedge fclk)
+    fclk_edge_time = $realtime;
+
+  // rst_n low for width ns, from after_edge ns past the last clk edge
+  task automatic core_pulse(real after_edge, real width);
+    #(after_edge - ($realtime - clk_edge_time));
+    rst_n = 0;
+    board.core_reset();
+    #(width);
+    rst_n = 1;
+  endtask
+
+  task automatic fabric_pulse(real after_edge, real width);
+    #(after_edge - ($realtime - fclk_edge_time));
+    frst_n = 0;
+    #(width);
+    frst_n = 1;
+  endtask
+
+  // from just after the fall of the reset until edge 3 after its rise, polled every 20 ps
+  task automatic watch_core_quiet(string label);
+    bit reported;
+    bit done;
+    int edges;
+    reported = 0;
+    done = 0;
+    edges = 0;
+    wait (rst_n === 1'b0);
+    #(0.001);
+    fork
+      begin
+        wait (rst_n === 1'b1);
+        repeat (3) begin
+          @(posedge clk);
+          edges++;
+        end
+        done = 1;
+      end
+      while (!done) begin
+        if (!reported && {iss_ready, sts_valid, st_valid, sts_data} !== 19'h0) begin
+          fail($sformatf("%s: iss_ready %b sts_valid %b st_valid %b status %h at %0.3f ns, %s", label, iss_ready,
+                         sts_valid, st_valid, sts_data, $realtime, rst_n ? $sformatf("%0d clk edges after rst_n rose",
+                         edges) : "rst_n low"));
+          reported = 1;
+        end
+        #(0.02);
+      end
+    join
+  endtask
+
+  task automatic watch_fabric_quiet(string label);
+    bit reported;
+    bit done;
+    int edges;
+    reported = 0;
+    done = 0;
+    edges = 0;
+    wait (frst_n === 1'b0);
+    #(0.001);
+    fork
+      begin
+        wait (frst_n === 1'b1);
+        repeat (3) begin
+          @(posedge fclk);
+          edges++;
+        end
+        done = 1;
+      end
+      while (!done) begin
+        if (!reported && hreadyout !== 1'b0) begin
+          fail($sformatf("%s: hreadyout %b at %0.3f ns, %s", label, hreadyout, $realtime, frst_n ?
+                         $sformatf("%0d fclk edges after frst_n rose", edges) : "frst_n low"));
+          reported = 1;
+        end
+        #(0.02);
+      end
+    join
+  endtask
+
+  // a store offered through a 300 ps core reset, in the low and in the high phase of clk
+  task automatic test_core_pulse();
+    real edge_three_time;
+    init_registers();
+    drain();
+    for (int round = 0; round < 2; round++) begin
+      next_cycle();
+      if (iss_ready !== 1'b1)
+        fail("core pulse: iss_ready low in an idle unit");
+      pair_requests.push_back({{NONE, store(5'(round))}, 64'h0, 64'h0, vector_t'('0), bytes_t'('0)});
+      fork
+        core_pulse(round == 0 ? clk_period / 2.0 + 0.1 : 0.1, 0.3);
+        watch_core_quiet("store offered through a core reset pulse");
+      join
+      edge_three_time = $realtime;
+      @(clk_sample);
+      if (iss_ready !== 1'b1)
+        fail("core pulse: iss_ready low before edge 4 after the reset");
+      wait (pair_requests.size() == 0);
+      if (last_accept_time < edge_three_time)
+        fail($sformatf("core pulse: store taken at %0.3f ns, before edge 3 after the reset", last_accept_time));
+      else if (last_accept_time > edge_three_time + clk_period)
+        fail($sformatf("core pulse: store taken at %0.3f ns, after edge 4", last_accept_time));
+      next_cycle();
+      drain();
+      send(arith(ALU_XOR, EW_WORD, 5'(round), 5'(round), 5'(round)));
+      send(store(5'(round)));
+      drain();
+    end
+    check_state();
+  endtask
+
+  // returns at the drive point of the cycle whose status holds the count 64 of a pcnt
+  task automatic count_on_status();
+    int waited;
+    if (model.lane_en != '1)
+      change_lanes('1);
+    if (model.len != VBYTES)
+      send_setlen(VBYTES);
+    drain(2);
+    send(pcnt(EW_BYTE));
+    waited = 0;
+    while (!(sts_valid === 1'b1 && sts_data === 16'h00C0) && waited < 12) begin
+      next_cycle();
+      waited++;
+    end
+    if (waited == 12)
+      fail("bench: no count of 64 on the status");
+  endtask
+
+  // a 300 ps core reset while the status holds a count
+  task automatic test_status_pulse();
+    for (int round = 0; round < 2; round++) begin
+      count_on_status();
+      fork
+        core_pulse(round == 0 ? clk_period / 2.0 + 0.1 : 0.1, 0.3);
+        watch_core_quiet("count on the status through a core reset pulse");
+      join
+      next_cycle();
+      send(pcnt(EW_BYTE));
+      drain();
+    end
+    check_state();
+  endtask
+
+  // rst_n falls while the status holds a count: sts_valid and sts_data clear at once
+  task automatic test_status_fall();
+    real fall_points[3] = '{0.1, 0.588, 1.076};
+    for (int round = 0; round < 3; round++) begin
+      count_on_status();
+      core_reset_assert(fall_points[round]);
+      repeat (3)
+        next_cycle();
+      core_reset_release();
+      send(pcnt(EW_BYTE));
+      drain();
+    end
+    check_state();
+  endtask
+
+  // a 400 ps fabric reset in the low and in the high phase of fclk, then an access at edge 4
+  task automatic test_fabric_pulse();
+    for (int round = 0; round < 2; round++) begin
+      ahb_write(REG_SCRATCH, 32'h5A5A_1000 + 32'(round));
+      next_fcycle();
+      fork
+        fabric_pulse(round == 0 ? FCLK_PERIOD / 2.0 + 0.1 : 0.1, 0.4);
+        watch_fabric_quiet("fabric reset pulse");
+        begin
+          wait (frst_n === 1'b0);
+          wait (frst_n === 1'b1);
+          repeat (3)
+            @(fclk_sample);
+          ahb_expect_at_once = 1;
+          ahb_expect(REG_SCRATCH, 32'h0);
+        end
+      join
+      ahb_expect(REG_LENGTH, 32'(model.len));
+    end
+    check_state();
+  endtask
+
+  // A core-register access meets a short core reset. A0 is the fclk edge that takes the address phase, and
+  // an isolated access is decided at the third clk edge after the next fclk edge.
+  localparam int REFUSED = 0;
+  localparam int PERFORMED = 1;
+  localparam int EITHER = 2;
+
+  real address_time;
+  real pulse_start_time;
+  real pulse_end_time;
+  real decision_time;
+  real access_end_time;
+  logic [31:0] pulsed_rdata;
+  bit pulsed_error;
+
+  task automatic pulsed_access(bit write, logic [31:0] addr, logic [31:0] wdata, real offset, real width);
+    fork
+      begin
+        ahb_access(write, addr, wdata, HSIZE_WORD, HTRANS_NONSEQ, pulsed_rdata, pulsed_error);
+        access_end_time = $realtime;
+      end
+      begin
+        do
+          @(fclk_sample);
+        while (!(hsel && htrans == HTRANS_NONSEQ && hready));
+        @(posedge fclk);
+        address_time = $realtime;
+        fork
+          begin
+            #(offset);
+            pulse_start_time = $realtime;
+            rst_n = 0;
+            board.core_reset();
+            #(width);
+            rst_n = 1;
+            pulse_end_time = $realtime;
+          end
+          begin
+            @(posedge fclk);
+            #(0.001);
+            repeat (3)
+              @(posedge clk);
+            decision_time = $realtime;
+          end
+        join
+        repeat (4)
+          @(posedge clk);
+      end
+    join
+  endtask
+
+  // Performed when the decision edge is edge 3 or later after rst_n rises, or the reset begins at or after
+  // it. A rise within 10 ps of a clk edge leaves the edge count open.
+  function automatic int pulsed_outcome();
+    real edges;
+    if (pulse_start_time >= decision_time)
+      return PERFORMED;
+    edges = (decision_time - pulse_end_time) / clk_period;
+    if (edges - $floor(edges) < 0.01 / clk_period || $ceil(edges) - edges < 0.01 / clk_period)
+      return EITHER;
+    if (edges < 0.0 || $ceil(edges) <= 2.0)
+      return REFUSED;
+    return PERFORMED;
+  endfunction
+
+  // Lane-enable writes against core reset pulses over the whole transfer, with every width in fine steps up to
+  // a little past the decision and one width in turn in coarse steps after it.
+  task automatic test_lane_pulse();
+    real widths[3] = '{0.5, 0.9, 1.3};
+    real offset;
+    bit fine;
+    logic [31:0] data;
+    string label;
+    int outcome;
+    int step;
+    int placements;
+    int refused;
+    int written;
+    int after_write;
+    int after_reset;
+    int open;
+    open = 0;
+    placements = 0;
+    refused = 0;
+    written = 0;
+    after_write = 0;
+    after_reset = 0;
+    step = 0;
+    offset = 0.3;
+    decision_time = 0.0;
+    address_time = 0.0;
+    do begin
+      fine = offset < decision_time - address_time + 1.3;
+      for (int w = 0; w < 3; w++)
+        if (fine || w == step % 3) begin
+          pulsed_access(1, REG_LANE_EN, 32'h0000_118F, offset, widths[w]);
+          ahb_read(REG_LANE_EN, data);
+          placements++;
+          outcome = pulsed_outcome();
+          label = $sformatf("LANE_EN write with a %0.1f ns core reset %0.2f ns in", widths[w], offset);
+          if (outcome == EITHER)
+            open++;
+          if (pulsed_error && outcome == PERFORMED)
+            fail($sformatf("%s: error, exp okay", label));
+          else if (!pulsed_error && outcome == REFUSED)
+            fail($sformatf("%s: okay, exp error", label));
+          if (pulse_start_time >= decision_time) begin
+            after_write++;
+            if (data == 32'h0000_FFFF)
+              after_reset++;
+            else if (data != 32'h0000_118F)
+              fail($sformatf("%s, after the write: LANE_EN %h", label, data));
+          end
+          else if (pulsed_error) begin
+            refused++;
+            if (data != 32'h0000_FFFF)
+              fail($sformatf("%s: error, but LANE_EN %h", label, data));
+          end
+          else begin
+            written++;
+            if (data != 32'h0000_118F)
+              fail($sformatf("%s: okay, but LANE_EN %h", label, data));
+          end
+          model.set_lanes(lanes_t'(data));
+        end
+      step++;
+      offset += fine ? 0.2 : 0.6;
+    end while (pulse_start_time < access_end_time);
+    $display("LANE_EN against core reset pulses: %0d placements, %0d error, %0d okay written, %0d after the write (%0d reset to FFFF), %0d with the edge count open",
+             placements, refused, written, after_write, after_reset, open);
+    if (refused == 0 || written == 0 || after_write == 0)
+      fail("bench: the LANE_EN sweep missed the error, okay or after-write placements");
+    next_cycle();
+    change_lanes('1);
+    check_state();
+  endtask
+
+  // LENGTH reads against core reset pulses: an error that leaves hrdata unchanged, the reset value when the read is
+  // decided after the reset, or the old value when the reset begins after the decision
+  task automatic test_read_pulse();
+    real widths[2] = '{0.5, 1.3};
+    real offset;
+    logic [31:0] previous;
+    string label;
+    int outcome;
+    int placements;
+    int refused;
+    placements = 0;
+    refused = 0;
+    offset = 0.3;
+    do begin
+      send_setlen(37);
+      drain(4);
+      previous = hrdata;
+      pulsed_access(0, REG_LENGTH, 32'h0, offset, widths[placements % 2]);
+      outcome = pulsed_outcome();
+      label = $sformatf("LENGTH read with a %0.1f ns core reset %0.2f ns in", widths[placements % 2], offset);
+      placements++;
+      if (pulsed_error) begin
+        refused++;
+        if (outcome == PERFORMED)
+          fail($sformatf("%s: error, exp okay", label));
+        if (pulsed_rdata != previous)
+          fail($sformatf("%s: error, and hrdata changed from %h to %h", label, previous, pulsed_rdata));
+      end
+      else if (outcome == REFUSED)
+        fail($sformatf("%s: okay %0d, exp error", label, pulsed_rdata));
+      else if (pulse_start_time >= decision_time && pulsed_rdata != 32'd37)
+        fail($sformatf("%s, after the read: okay %0d, exp 37", label, pulsed_rdata));
+      else if (pulse_start_time < decision_time && pulsed_rdata != 32'(VBYTES))
+        fail($sformatf("%s: okay %0d, exp the reset value", label, pulsed_rdata));
+      offset += 0.4;
+    end while (pulse_start_time < access_end_time);
+    $display("LENGTH against core reset pulses: %0d placements, %0d error", placements, refused);
+    if (refused == 0)
+      fail("bench: the LENGTH sweep met no error response");
+    next_cycle();
+    check_state();
+  endtask
+
   // run selection
   int length;
   int gap_percent;
@@ -2484,16 +2842,47 @@ module vxu_tb;
     if (!$value$plusargs("delay=%d", delay_limit))
       delay_limit = 4;
     power_on();
-    if (test_name != "workload" && test_name != "predicate" && test_name != "forward" && test_name != "loads" && test_name != "lanes" && test_name != "compact" && test_name != "core_reset" && test_name != "fabric_reset" && test_name != "ahb" && test_name != "random" && test_name != "backpressure")
-    begin
-      $display("BENCH FAIL unknown test %s", test_name);
-      $finish;
+    split_names();
+    foreach (run_names[i])
+      if (!known_test(run_names[i])) begin
+        $display("BENCH FAIL unknown test %s", run_names[i]);
+        $finish;
+      end
+    foreach (run_names[i]) begin
+      current_run = run_names[i];
+      -> run_start;
+      @(run_done);
     end
-    -> run_start;
+    run_end();
   end
+
+  // +test= takes several names joined by commas, run one after another in one simulation
+  string run_names[$];
+  string current_run;
+
+  function automatic bit known_test(string name);
+    string names[17] = '{"workload", "predicate", "forward", "loads", "lanes", "compact", "core_reset", "fabric_reset",
+                         "ahb", "random", "backpressure", "core_pulse", "status_pulse", "status_fall", "fabric_pulse",
+                         "lane_pulse", "read_pulse"};
+    foreach (names[i])
+      if (names[i] == name)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void split_names();
+    int first;
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name.getc(i) == 8'h2C) begin
+        run_names.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
 
   // one process per run, so that each stays a modest routine in the compiled bench
   event run_start;
+  event run_done;
 
   task automatic run_end();
     drain();
@@ -2508,92 +2897,157 @@ module vxu_tb;
     $finish;
   endtask
 
-  initial begin
-    @(run_start);
-    if (test_name == "workload") begin
-      test_workload();
-      run_end();
+  initial
+    forever begin
+      @(run_start);
+      if (current_run == "workload") begin
+        test_workload();
+        -> run_done;
+      end
     end
-  end
 
-  initial begin
-    @(run_start);
-    if (test_name == "predicate") begin
-      test_predicate();
-      run_end();
+  initial
+    forever begin
+      @(run_start);
+      if (current_run == "predicate") begin
+        test_predicate();
+        -> run_done;
+      end
     end
-  end
 
-  initial begin
-    @(run_start);
-    if (test_name == "forward") begin
-      test_forward();
-      run_end();
+  initial
+    forever begin
+      @(run_start);
+      if (current_run == "forward") begin
+        test_forward();
+        -> run_done;
+      end
     end
-  end
 
-  initial begin
-    @(run_start);
-    if (test_name == "loads") begin
-      test_loads();
-      run_end();
+  initial
+    forever begin
+      @(run_start);
+      if (current_run == "loads") begin
+        test_loads();
+        -> run_done;
+      end
     end
-  end
 
-  initial begin
-    @(run_start);
-    if (test_name == "lanes") begin
-      test_lanes();
-      run_end();
+  initial
+    forever begin
+      @(run_start);
+      if (current_run == "lanes") begin
+        test_lanes();
+        -> run_done;
+      end
     end
-  end
 
-  initial begin
-    @(run_start);
-    if (test_name == "compact") begin
-      test_compact();
-      run_end();
+  initial
+    forever begin
+      @(run_start);
+      if (current_run == "compact") begin
+        test_compact();
+        -> run_done;
+      end
     end
-  end
 
-  initial begin
-    @(run_start);
-    if (test_name == "core_reset") begin
-      test_core_reset();
-      run_end();
+  initial
+    forever begin
+      @(run_start);
+      if (current_run == "core_reset") begin
+        test_core_reset();
+        -> run_done;
+      end
     end
-  end
 
-  initial begin
-    @(run_start);
-    if (test_name == "fabric_reset") begin
-      test_fabric_reset();
-      run_end();
+  initial
+    forever begin
+      @(run_start);
+      if (current_run == "fabric_reset") begin
+        test_fabric_reset();
+        -> run_done;
+      end
     end
-  end
 
-  initial begin
-    @(run_start);
-    if (test_name == "ahb") begin
-      test_ahb();
-      run_end();
+  initial
+    forever begin
+      @(run_start);
+      if (current_run == "ahb") begin
+        test_ahb();
+        -> run_done;
+      end
     end
-  end
 
-  initial begin
-    @(run_start);
-    if (test_name == "random") begin
-      test_random(length, gap_percent, 300);
-      run_end();
+  initial
+    forever begin
+      @(run_start);
+      if (current_run == "random") begin
+        test_random(length, gap_percent, 300);
+        -> run_done;
+      end
     end
-  end
 
-  initial begin
-    @(run_start);
-    if (test_name == "backpressure") begin
-      test_backpressure(length);
-      run_end();
+  initial
+    forever begin
+      @(run_start);
+      if (current_run == "backpressure") begin
+        test_backpressure(length);
+        -> run_done;
+      end
     end
-  end
+
+  initial
+    forever begin
+      @(run_start);
+      if (current_run == "core_pulse") begin
+        test_core_pulse();
+        -> run_done;
+      end
+    end
+
+  initial
+    forever begin
+      @(run_start);
+      if (current_run == "status_pulse") begin
+        test_status_pulse();
+        -> run_done;
+      end
+    end
+
+  initial
+    forever begin
+      @(run_start);
+      if (current_run == "status_fall") begin
+        test_status_fall();
+        -> run_done;
+      end
+    end
+
+  initial
+    forever begin
+      @(run_start);
+      if (current_run == "fabric_pulse") begin
+        test_fabric_pulse();
+        -> run_done;
+      end
+    end
+
+  initial
+    forever begin
+      @(run_start);
+      if (current_run == "lane_pulse") begin
+        test_lane_pulse();
+        -> run_done;
+      end
+    end
+
+  initial
+    forever begin
+      @(run_start);
+      if (current_run == "read_pulse") begin
+        test_read_pulse();
+        -> run_done;
+      end
+    end
 
 endmodule
