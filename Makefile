@@ -201,6 +201,21 @@ build/vxu/eco_trim.odb: build/vxu/stamps/eco_trim.sha
 	rm -f $@
 	$(call run_stage,build/vxu,eco_trim,CORNERS="SS TT FF" $(top_OPENROAD) flow/eco_trim.tcl)
 
+# the top's abstract and timing models for the chip, one corner a session, from its final database
+TOP_VIEWS := build/vxu/views/vxu.lef build/vxu/views/vxu_ss.lib build/vxu/views/vxu_ff.lib
+.PHONY: top-views
+top-views: $(TOP_VIEWS)
+
+build/vxu/stamps/views.sha: FORCE build/vxu/final.odb $(LANE_VIEWS)
+	@$(STAMP) $@ build/vxu/final.odb $(TOP_SDC) flow/views.tcl $(FLOW_COMMON) flow/vxu/settings.tcl \
+	  flow/vxu/backend.tcl $(wildcard flow/vxu/tile_view.tcl) $(LANE_VIEWS)
+
+$(TOP_VIEWS) &: build/vxu/stamps/views.sha
+	rm -f $(TOP_VIEWS)
+	mkdir -p build/vxu/views
+	$(call run_stage,build/vxu,views_ss,CORNER=SS SIGNOFF_MODE=func $(top_OPENROAD) flow/views.tcl)
+	$(call run_stage,build/vxu,views_ff,CORNER=FF SIGNOFF_MODE=func $(top_OPENROAD) flow/views.tcl)
+
 # Report of the rise-to-fall lag along the top's clock tree (scripts/clock_edge_report.tcl), on a
 # database after the tree: CLOCK_DB, with CLOCK_SPEF for a routed one. No limit is judged.
 CLOCK_DB ?= build/vxu/cts.odb

@@ -29,12 +29,13 @@ signoff-scripts:
 	  check-reset-x check-flat-timing check-skew check-regfile
 
 # hand-off views: the tile's GDS, LEF, late and early Liberty at SS, TT and FF, netlist, SPEF and
-# constraints; the top's GDS, netlist, the sign-off run's SPEF and constraints
+# constraints; the top's GDS, LEF, Liberty at SS and FF, netlist, the sign-off run's SPEF and
+# constraints
 HANDOFF_DIR := build/handoff
-handoff: $(LANE_VIEWS) $(LANE_EARLY_VIEWS) build/vxu/final.gds
+handoff: $(LANE_VIEWS) $(LANE_EARLY_VIEWS) $(TOP_VIEWS) build/vxu/final.gds
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/vxu_lane $(HANDOFF_DIR)/vxu
 	cp build/vxu_lane/views/vxu_lane.lef build/vxu_lane/views/vxu_lane_*.lib build/vxu_lane/views/vxu_lane.gds \
 	  build/vxu_lane/views/vxu_lane.v build/vxu_lane/views/vxu_lane.spef $(LANE_SDC) $(HANDOFF_DIR)/vxu_lane/
-	cp build/vxu/final.gds build/vxu/final.v $(TOP_SDC) $(HANDOFF_DIR)/vxu/
+	cp build/vxu/final.gds build/vxu/final.v $(TOP_VIEWS) $(TOP_SDC) $(HANDOFF_DIR)/vxu/
 	cp build/signoff/vxu/parasitics/*.spef $(HANDOFF_DIR)/vxu/
