@@ -120,8 +120,9 @@ Clocks and resets
 
 In scan shift both clocks run at 10 ns. The unit builds its own clock tree
 from each pin and keeps the skew of ``clk`` across its tiles and its top within
-100 ps. Its insertion delay from the ``clk`` pin to its registers is given in
-its Liberty view. The port budgets count from that arrival, so the chip
+100 ps. Its insertion delay from the ``clk`` pin to its registers is given by
+the clock tree path arcs of its Liberty views (Hand-off views). The port
+budgets count from the mean arrival at the unit's port registers, so the chip
 balances the registers of the scheduler and the load-store unit against it.
 
 Each reset may be asserted alone and at any time, asynchronously. The unit
@@ -260,13 +261,17 @@ Hand-off views
      - ``vxu`` with its tiles merged in, and ``vxu_lane``
      -
    * - LEF
-     - Abstract of ``vxu_lane``, with pins, power pins and its own shapes as
-       obstructions
+     - Abstracts of ``vxu`` and ``vxu_lane``, with pins, power pins and their
+       own shapes as obstructions
      -
    * - Liberty, late
-     - Timing model of ``vxu_lane`` (``write_timing_model``), each written in a
-       session of its own from constraints without port drivers
-     - SS (0.63 V, 100 C), TT (0.7 V, 25 C), FF (0.77 V, 0 C)
+     - Timing models of ``vxu`` and ``vxu_lane`` (``write_timing_model``), each
+       written in a session of its own from constraints without port drivers,
+       ``vxu`` in ``func``. The ``min_clock_tree_path`` and
+       ``max_clock_tree_path`` arcs of ``clk`` and ``fclk`` give the insertion
+       delay from each clock pin to the registers
+     - ``vxu`` at SS (0.63 V, 100 C) and FF (0.77 V, 0 C); ``vxu_lane`` at SS,
+       TT (0.7 V, 25 C) and FF
    * - Liberty, early
      - The late model with each clock-to-output arc at the earliest arrival at
        the output, for ``read_liberty -min``; the late model's arcs lie near the
@@ -284,5 +289,4 @@ Hand-off views
      - ``func`` and ``shift``
 
 The port table is the Ports section of the Figeac-VXU interface, with the
-Tile ports section of the Figeac-VXU specification for the tiles. No LEF or
-Liberty model of ``vxu`` itself is produced.
+Tile ports section of the Figeac-VXU specification for the tiles.
