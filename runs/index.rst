@@ -462,3 +462,25 @@ figure that the stage does not measure.
      - 0
      - 104,635.8
      - runs/2026-12-23-clock-edges.rst
+   * - 2026-12-23 lane, fifth build
+     - vxu_lane
+     - final and views, then SIGNOFF PASS (26 checks), figures as the third build's
+     - -16.9 (after the ECO)
+     - -36.1
+     - n/m
+     - +7.1
+     - 0
+     - 0
+     - 3,374.2
+     - runs/2026-12-23-reset-repair.rst
+   * - 2026-12-23 top, fifth build (reset repair)
+     - vxu
+     - global route and its repairs; detailed routing not ended in the session
+     - +2.2 (after the tree)
+     - -8.2 (global route)
+     - -8.2
+     - -20.0 (global route)
+     - n/m
+     - 0
+     - 104,626.0
+     - runs/2026-12-23-reset-repair.rst

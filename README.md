@@ -15,16 +15,21 @@ The routed lane tile, 58.8 x 105.8 um: the register slice in green, the ALU,
 MAC and pipeline around it (tile sign-off run of 2026-12-20, lane 10 ECO in
 runs/index.rst).
 
-**Both levels end SIGNOFF PASS.** The tile's whole `signoff run` ends
-SIGNOFF PASS, again on the tile built a third time from the committed files
-(runs/2026-12-22-rebuild.rst). The top, built the same way and trimmed by the
-swap-only `eco_trim` stage, ends its whole `signoff run` SIGNOFF PASS: 29
-checks passed, setup +6.9 ps and hold +1.2 ps in both modes at every
-corner, 145.07 mW (runs/2026-12-22-rebuild.rst, runs/signoff.csv). Targets
-that the sign-off does not judge stay open: the flat clock skew misses the
-100 ps target at SS on the falling edge of `clk` (110.5 ps; 84.8 ps on the
-rising edge), and flat timing across both levels misses setup by 14.7 ps at
-SS on the load return (status below).
+**The tile ends SIGNOFF PASS; the top's SIGNOFF PASS is of the RTL before
+the reset repair.** The tile's whole `signoff run` ends SIGNOFF PASS, again on
+the tile built a fifth time from the committed files
+(runs/2026-12-23-reset-repair.rst). The top, built from the RTL before the
+reset repair (commit a031258) and trimmed by the swap-only `eco_trim` stage,
+ended its whole `signoff run` SIGNOFF PASS: 29 checks passed, setup +6.9 ps
+and hold +1.2 ps in both modes at every corner, 145.07 mW
+(runs/2026-12-22-rebuild.rst, runs/signoff.csv). The reset repair (commit
+1244a27) changes only the top's RTL. The repaired top has been built
+through global route only, so its detailed routing, ECO stages, final
+database, timing views and sign-off are still to run (status below). Targets that the
+sign-off does not judge stay open: the flat clock skew misses the 100 ps
+target at SS on the falling edge of `clk` (110.5 ps; 84.8 ps on the rising
+edge), and flat timing across both levels misses setup by 14.7 ps at SS on
+the load return (both on the third build; status below).
 
 ![Routed top](runs/vxu_final.png)
 
@@ -108,11 +113,14 @@ along the top's tree, by cell master and sink; it is a report, with no limit.
 ## Status
 
 The RTL is frozen at commit 9298a6a; a later RTL change cites a report, a
-design review row or a failing test.
+design review row or a failing test. The reset repair (commit 1244a27) cites
+the bench runs `core_pulse`, `status_pulse`, `status_fall`, `fabric_pulse`,
+`lane_pulse` and `read_pulse`, each of which fails on the RTL before it.
 
 Closed:
 - Specification, interface and design review, reference model, full RTL at 16
-  lanes, self-checking bench (12 runs, all passing), the tile's own bench (11
+  lanes, self-checking bench (12 runs, three of them chains of reset tests,
+  all passing), the tile's own bench (11
   of its 12 runs in the tile's sign-off, all passing), mutants of both levels,
   100% line and branch coverage, which CI now runs.
 - Constraints by level and mode, sign-off configuration, CI.
@@ -138,8 +146,30 @@ Closed:
 - The project's own checks: scan flush, four-state reset, SLVT share,
   floorplan and chains, flat timing, flat skew and the register-file table,
   each with a self-test on bad inputs.
+- Reset repair: the outputs that a reset forces are gated by the reset
+  synchronizers' outputs, so they stay 0 until the logic behind them has left
+  reset, also after a pulse with no clock edge inside it; a core-register
+  access that meets a core reset is decided once in the core domain (ERROR
+  with no effect, or OKAY with its effect whole). On the repaired RTL
+  `signoff run --only lock,design,bench,mutants,coverage` on the top passes
+  (runs/2026-12-23-reset-repair.rst), and so does the four-state reset check.
 
 Open, each also listed in `signoff/pending` where sign-off judges it:
+- The repaired top (commit 1244a27) is not yet signed off. Its fifth build
+  (runs/2026-12-23-reset-repair.rst) reached global route with setup
+  -8.2 ps and hold -20.0 ps after its repairs, no overflow, against the
+  third build's -9.6 and -13.6 ps; its detailed routing had not ended when
+  the session landed.
+  Its ECO, `eco_fix`, `eco_trim`, finish, timing views and sign-off, and the
+  project's own checks on it, have not run: on this machine the top's routing
+  alone takes most of a session, and the stages after it about four hours
+  more. The flat skew, flat timing and register-file figures below are the
+  third build's, of the RTL before the repair.
+- The top's hand-off LEF and timing models at SS and FF (`make top-views`,
+  collected by `make handoff`) have not been written, since no final
+  database of the repaired top exists; the clock insertion figures at SS and
+  FF that the integration notes should give from them are missing for the
+  same reason.
 - The top's sign-off on the third build (`signoff run signoff/vxu.toml -j 14
   --record`, 21:40 to 22:49 UTC) ends SIGNOFF PASS with 29 checks passed
   and the pending file empty. Its routing check, run in strips on two
@@ -189,13 +219,9 @@ Open, each also listed in `signoff/pending` where sign-off judges it:
   stopped global placement (GPL-0301).
 - Cell counts are over the estimates at both levels (see above).
 
-Mutant survivors (`signoff run --only bench,mutants` at both levels,
-2026-12-20). On the top, 48 of 50 are caught, against 45 before the bench
-took the fabric reset through the `scan_mode` bypass and checked that a load
-waits at issue behind an ALU or MAC write to its destination. Two survive,
-each removing the core reset from one stage of the request synchronizer of the
-AHB-Lite handshake. That synchronizer has no core reset in the present RTL, so
-neither mutant exists in it, and the mutant run has not been repeated on it.
+Mutants on the top, repaired RTL (`signoff run signoff/vxu.toml --only
+lock,design,bench,mutants,coverage`, 2026-12-23): 30 of 30 and 20 of 20
+control mutants caught.
 
 On the tile, all 50 are caught (`signoff run signoff/vxu_lane.toml --only
 design,bench,coverage,mutants`, 2026-12-23), against 46 before; the fourth
@@ -210,8 +236,8 @@ between stores and fails on the RTL, which loads zero strobes at every edge
 without a store, as the specification now states. It is a listed miss and
 is not among the sign-off's runs.
 
-Coverage by `signoff run --only coverage` on the top (2026-12-20): 100% of
-lines (736) and of branches (318).
+Coverage on the top, repaired RTL (the same run): 100% of lines (732) and
+of branches (315).
 
 Weaknesses found by analysis and not covered by a check:
 
@@ -222,3 +248,17 @@ Weaknesses found by analysis and not covered by a check:
   its `st_data[4]` than the flow (runs/2026-12-21-early-views.rst, top wires
   left out). Sign-off's figures stand; the flow's own figures on the unit's
   port paths can be off by this shift.
+- The reset tests of the bench work out the edge at which the core decides a
+  core-register access from the bench's own timing of an isolated access,
+  which the ports do not show. A fabric reset pulse during a transfer is not
+  tested: the bench's AHB-Lite driver sees a fabric reset only at `fclk`
+  edges, so `fabric_pulse` pulses an idle bus. The bound on a core-domain
+  data phase given in the interface is not checked by any run.
+- A write abandoned by a fabric reset takes effect by the second `clk` edge
+  after the reset's first `fclk` edge in the bench's zero-delay runs; with a
+  `clk` edge within a setup time of that `fclk` edge it can be the third, as
+  the interface states.
+- The bench's RTL runs took 44 s in all in the mutant run of
+  runs/2026-12-23-reset-repair.rst, over the 40 s that the design description
+  gives the sign-off (its note: gate-level and mutant runs then take longer),
+  with the machine loaded by the tile's ECO.
