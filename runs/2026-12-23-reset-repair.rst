@@ -167,15 +167,27 @@ After the tree the worst setup path is the new one from ``rst_n`` through the
 output's 470 ps budget).
 
 Global route had no overflow on any layer (M2 23.3%, M4 20.7% of the
-resources used; 853,380 um of wire). Detailed routing started at 19:35 UTC;
-its first iteration took about 55 minutes and left 12,977 markers (12,558 on
-the third build), and its second was still running at 21:11 UTC.
+resources used; 853,380 um of wire), and its hold repair took hold to
++8.4 ps with 41,671 cells. Detailed routing left 12,977, 2,033, 1,509, 75,
+5 and 0 markers in its iterations (12,558 and 1,815 in the first two on the
+third build), and no antenna violation; the routing stage took 9,928 s
+(6,706 s on the third build's machine), the route report 118 s. On the
+extracted wires (late views of the tiles):
+
+.. code-block:: text
+
+   detailed route: wns -34.1 ps, tns -76.4 ps, hold -43.3 ps, cells 41671, area 104660.6 um2
+
+against setup -28.2 ps and hold -23.8 ps on the third build at the same
+point, which its ECO, ``eco_fix`` and ``eco_trim`` then closed to +6.9 and
++1.2 ps.
 
 Continuous integration
 ----------------------
 
 ``.ci/run`` on a clone of commit 0a5c6d6 with an empty ``HOME``
-(``THREADS=2 SIGNOFF_JOBS=2``, beside the top's routing): PASS in 1,431 s.
+(``THREADS=2 SIGNOFF_JOBS=2``, beside the top's routing): PASS in 1,431 s,
+and on commit d966eeb in 1,340 s.
 
 Not run
 -------

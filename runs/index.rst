@@ -475,12 +475,12 @@ figure that the stage does not measure.
      - runs/2026-12-23-reset-repair.rst
    * - 2026-12-23 top, fifth build (reset repair)
      - vxu
-     - global route and its repairs; detailed routing not ended in the session
-     - +2.2 (after the tree)
-     - -8.2 (global route)
+     - detailed route, extracted (after the tree +2.2; at global route after its repairs -8.2, hold -20.0, then hold +8.4)
+     - -34.1
+     - -76.4
      - -8.2
-     - -20.0 (global route)
-     - n/m
+     - -43.3
      - 0
-     - 104,626.0
+     - 0
+     - 104,660.6
      - runs/2026-12-23-reset-repair.rst

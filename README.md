@@ -24,8 +24,8 @@ ended its whole `signoff run` SIGNOFF PASS: 29 checks passed, setup +6.9 ps
 and hold +1.2 ps in both modes at every corner, 145.07 mW
 (runs/2026-12-22-rebuild.rst, runs/signoff.csv). The reset repair (commit
 1244a27) changes only the top's RTL. The repaired top has been built
-through global route only, so its detailed routing, ECO stages, final
-database, timing views and sign-off are still to run (status below). Targets that the
+through detailed routing only, so its ECO stages, final database, timing
+views and sign-off are still to run (status below). Targets that the
 sign-off does not judge stay open: the flat clock skew misses the 100 ps
 target at SS on the falling edge of `clk` (110.5 ps; 84.8 ps on the rising
 edge), and flat timing across both levels misses setup by 14.7 ps at SS on
@@ -156,10 +156,10 @@ Closed:
 
 Open, each also listed in `signoff/pending` where sign-off judges it:
 - The repaired top (commit 1244a27) is not yet signed off. Its fifth build
-  (runs/2026-12-23-reset-repair.rst) reached global route with setup
-  -8.2 ps and hold -20.0 ps after its repairs, no overflow, against the
-  third build's -9.6 and -13.6 ps; its detailed routing had not ended when
-  the session landed.
+  (runs/2026-12-23-reset-repair.rst) is routed with no router marker:
+  setup -34.1 ps (TNS -76.4 ps) and hold -43.3 ps on its extracted wires,
+  41,671 cells, against the third build's -28.2 and -23.8 ps at the same
+  point, which its ECO stages then closed.
   Its ECO, `eco_fix`, `eco_trim`, finish, timing views and sign-off, and the
   project's own checks on it, have not run: on this machine the top's routing
   alone takes most of a session, and the stages after it about four hours
