@@ -66,7 +66,7 @@
       "+test=lanes",
       "+test=compact",
       "+test=core_reset,core_pulse,status_pulse,status_fall",
-      "+test=fabric_reset,fabric_pulse",
+      "+test=fabric_reset,fabric_pulse,fabric_transfer_pulse",
       "+test=ahb,lane_pulse,read_pulse",
       "+test=random +seed=1",
       "+test=random +seed=2 +gaps=0 +junk=5 +delay=10",

@@ -615,8 +615,10 @@ Register bits not listed read as 0. A fabric-domain access completes
 without wait states. A core-domain access crosses into ``clk`` by a request
 and acknowledge handshake, and ``hreadyout`` stays low until it completes. The
 data phase ends at most five ``fclk`` and three ``clk`` cycles after the address
-phase, or six cycles of each clock when the access follows another
-core-domain access. An access that the core refuses because it is in reset
+phase. A core-domain access whose address phase comes less than one ``fclk`` and three
+``clk`` cycles after the end of another core-domain access waits for that
+handshake to return to zero, and its data phase ends at most six cycles of each
+clock after its address phase. An access that the core refuses because it is in reset
 ends with the two-cycle ERROR response one ``fclk`` cycle later than an OKAY
 would.
 

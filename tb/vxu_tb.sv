@@ -825,6 +825,49 @@ module vxu_tb;
     next_fcycle();
   endtask
 
+  // reads driven straight onto the bus, each address phase gaps[i] idle fclk cycles after the end of the one before
+  task automatic read_chain(logic [31:0] addresses[$], int gaps[$], logic [31:0] expected[$]);
+    int waits;
+    bit pipelined;
+    next_fcycle();
+    hsel = 1;
+    haddr = addresses[0];
+    htrans = HTRANS_NONSEQ;
+    hwrite = 0;
+    hsize = HSIZE_WORD;
+    @(fclk_sample);
+    if (!hready)
+      fail("read chain: first address phase not accepted at once");
+    next_fcycle();
+    for (int i = 1; i <= addresses.size(); i++) begin
+      pipelined = i < addresses.size() && gaps[i] == 0;
+      hsel = pipelined;
+      htrans = pipelined ? HTRANS_NONSEQ : HTRANS_IDLE;
+      haddr = pipelined ? addresses[i] : 32'h0;
+      waits = 0;
+      do begin
+        @(fclk_sample);
+        waits++;
+      end while (!hreadyout && waits < 200);
+      if (!hreadyout || hresp)
+        fail($sformatf("read chain: read %0d of %h not completed with okay", i - 1, addresses[i - 1]));
+      else if (hrdata != expected[i - 1])
+        fail($sformatf("read chain: read %0d of %h exp %h seen %h", i - 1, addresses[i - 1], expected[i - 1],
+                       hrdata));
+      next_fcycle();
+
+      if (i < addresses.size() && !pipelined) begin
+        repeat (gaps[i] - 1)
+          next_fcycle();
+        hsel = 1;
+        haddr = addresses[i];
+        htrans = HTRANS_NONSEQ;
+        @(fclk_sample);
+        next_fcycle();
+      end
+    end
+  endtask
+
   // ahb-lite master, one transfer at a time
   typedef struct packed {
     logic write;
@@ -843,10 +886,12 @@ module vxu_tb;
   initial begin
     ahb_request_t request;
     bit error_first;
+    int reset_mark;
     forever begin
       wait (ahb_requests.size() > 0);
       request = ahb_requests[0];
       next_fcycle();
+      reset_mark = fabric_reset_changes;
       hsel = 1;
       haddr = request.addr;
       htrans = request.trans;
@@ -857,9 +902,10 @@ module vxu_tb;
       hmastlock = 0;
       ahb_aborted = 0;
       ahb_address_waits = 0;
+      // the master shares frst_n, so a pulse between two samples abandons the transfer as well
       forever begin
         @(fclk_sample);
-        if (!frst_n) begin
+        if (!frst_n || fabric_reset_changes != reset_mark) begin
           ahb_aborted = 1;
           break;
         end
@@ -886,7 +932,7 @@ module vxu_tb;
       ahb_error = 0;
       while (!ahb_aborted) begin
         @(fclk_sample);
-        if (!frst_n) begin
+        if (!frst_n || fabric_reset_changes != reset_mark) begin
           ahb_aborted = 1;
           break;
         end
@@ -913,6 +959,105 @@ module vxu_tb;
         hwdata = 32'h0;
       end
       void'(ahb_requests.pop_front());
+    end
+  end
+
+  // data phase length of every transfer to the unit
+  localparam int PHASE_ZERO_WAIT = 0;
+  localparam int PHASE_CORE = 1;
+  localparam int PHASE_DECODE_ERROR = 2;
+
+  longint clk_edges = 0;
+  int phases_zero_wait = 0;
+  int phases_core = 0;
+  int longest_core[2] = '{0, 0};
+
+  always @(posedge clk)
+    clk_edges++;
+
+  // A data phase ends at the fclk edge that samples hreadyout high. Its length from the edge that takes the
+  // address phase is held, as a time, to 5 fclk plus 3 clk periods, or to 6 of each when that edge comes less
+  // than 1 fclk and 3 clk periods after the end of the last core-domain access, whatever lies between them.
+  // A transfer cut by a fabric reset is abandoned and left out. One that meets a core reset is judged alike,
+  // with one fclk cycle more when the core refuses it with an error.
+  initial begin
+    bit pending;
+    bit accepted;
+    bit ended;
+    bit refused;
+    bit access;
+    bit after_core;
+    int kind;
+    int next_kind;
+    int fclk_cycles;
+    int reset_mark;
+    longint clk_mark;
+    real start_time;
+    real core_end;
+    real allowed;
+    string where;
+    logic [7:0] address;
+    logic [7:0] next_address;
+    pending = 0;
+    core_end = -1.0e9;
+    forever begin
+      @(fclk_sample);
+      accepted = frst_n === 1'b1 && hsel === 1'b1 && hready === 1'b1;
+      ended = hreadyout === 1'b1;
+      refused = hresp === 1'b1;
+      access = htrans[1] === 1'b1;
+      next_address = haddr[7:0];
+      if (!access)
+        next_kind = PHASE_ZERO_WAIT;
+      else if (hsize !== HSIZE_WORD || next_address[1:0] != 2'b00 || next_address > 8'h18)
+        next_kind = PHASE_DECODE_ERROR;
+      else
+        next_kind = next_address >= 8'h08 ? PHASE_CORE : PHASE_ZERO_WAIT;
+      @(posedge fclk);
+
+      if (pending && (frst_n !== 1'b1 || fabric_reset_changes != reset_mark))
+        pending = 0;
+      if (pending) begin
+        fclk_cycles++;
+        if (ended) begin
+          pending = 0;
+          if (kind == PHASE_ZERO_WAIT) begin
+            phases_zero_wait++;
+            if (fclk_cycles != 1)
+              fail($sformatf("ahb data phase at %h: %0d wait states, exp none", address, fclk_cycles - 1));
+          end
+          if (kind == PHASE_CORE) begin
+            phases_core++;
+            core_end = $realtime;
+            if (!refused && fclk_cycles > longest_core[after_core])
+              longest_core[after_core] = fclk_cycles;
+            allowed = after_core ? 6.0 * FCLK_PERIOD + 6.0 * clk_period : 5.0 * FCLK_PERIOD + 3.0 * clk_period;
+            if (refused)
+              allowed += FCLK_PERIOD;
+            if ($realtime - start_time > allowed + 0.001) begin
+              where = $sformatf("%h", address);
+              if (refused)
+                where = {where, " (error)"};
+              if (after_core)
+                where = {where, " behind a core-domain access"};
+              fail($sformatf("ahb data phase at %s ended %0d fclk cycles and %0d clk edges after its address phase, over the bound of %0d fclk and %0d clk cycles (%0.3f ns)",
+                             where, fclk_cycles, clk_edges - clk_mark, (after_core ? 6 : 5) + (refused ? 1 : 0),
+                             after_core ? 6 : 3, allowed));
+            end
+          end
+        end
+      end
+
+      if (accepted) begin
+        pending = 1;
+        kind = next_kind;
+        address = next_address;
+        after_core = $realtime - core_end < FCLK_PERIOD + 3.0 * clk_period;
+        fclk_cycles = 0;
+        reset_mark = fabric_reset_changes;
+        clk_mark = clk_edges;
+        start_time = $realtime;
+      end
     end
   end
 
@@ -2319,6 +2464,15 @@ module vxu_tb;
     core_pair(0, REG_LENGTH, 32'h0, 32'd18, REG_FFR_LO, model.ffr[31:0]);
     core_pair(0, REG_FFR_HI, 32'h0, 32'(model.ffr >> 32), REG_LENGTH, 32'd18);
     core_pair(1, REG_LANE_EN, 32'(model.lane_en), 32'h0, REG_LENGTH, 32'd18);
+
+    // core reads close behind each other: across a zero-wait read, and after one and two idle cycles
+    repeat (2)
+      next_fcycle();
+    read_chain('{REG_LENGTH, REG_ID, REG_FFR_LO, REG_LANE_EN, REG_FFR_HI}, '{0, 0, 0, 1, 2},
+               '{32'(model.len), ID_VALUE, model.ffr[31:0], 32'(model.lane_en), 32'(model.ffr >> 32)});
+    repeat (3)
+      next_fcycle();
+    read_chain('{REG_LENGTH, REG_SCRATCH, REG_FFR_LO}, '{0, 0, 0}, '{32'(model.len), 32'h1357_9BDF, model.ffr[31:0]});
     ahb_expect(REG_LANE_EN, 32'(model.lane_en));
     ahb_write(REG_LANE_EN, 32'hFFFF_A5A5);
     model.set_lanes(lanes_t'(32'hFFFF_A5A5));
@@ -2608,6 +2762,143 @@ module vxu_tb;
     check_state();
   endtask
 
+  // 400 ps fabric resets inside a data phase: in the high and the low phase of fclk, and across a rising edge
+  localparam int TRANSFER_LIMIT = 40;
+  real transfer_offsets[3] = '{0.3, 1.6, 2.3};
+  int transfer_round = 0;
+  int transfer_round_done = 0;
+  bit transfer_cut;
+
+  // two placements in each fclk cycle of the data phase, alternately in the high and the low phase
+  function automatic real sweep_offset(int placement);
+    int period;
+    period = placement / 2;
+    return period * FCLK_PERIOD + transfer_offsets[placement % 2 == 1 ? 2 : period % 2];
+  endfunction
+
+  task automatic transfer_deadline(int round, string label);
+    repeat (TRANSFER_LIMIT)
+      @(posedge fclk);
+    if (transfer_round_done < round) begin
+      fail($sformatf("%s: not over %0d fclk cycles after it began", label, TRANSFER_LIMIT));
+      $display("BENCH FAIL ahb transfer hung by a fabric reset pulse");
+      $finish;
+    end
+  endtask
+
+  // the pulse starts offset ns after the edge that takes the address phase, and the next access takes edge 4
+  task automatic pulsed_transfer(bit write, logic [31:0] addr, logic [31:0] wdata, real offset, string label,
+                                 logic [31:0] next_addr, output logic [31:0] next_data);
+    logic [31:0] data;
+    bit error;
+    transfer_round++;
+    fork
+      transfer_deadline(transfer_round, label);
+    join_none
+    fork
+      begin
+        ahb_access(write, addr, wdata, HSIZE_WORD, HTRANS_NONSEQ, data, error);
+        transfer_cut = ahb_aborted;
+      end
+      begin
+        do
+          @(fclk_sample);
+        while (!(hsel && htrans == HTRANS_NONSEQ && hready));
+        @(posedge fclk);
+        #(offset);
+        frst_n = 0;
+        #(0.4);
+        frst_n = 1;
+        repeat (3)
+          @(fclk_sample);
+        ahb_expect_at_once = 1;
+        ahb_read(next_addr, next_data);
+      end
+      watch_fabric_quiet(label);
+    join
+    transfer_round_done = transfer_round;
+  endtask
+
+  task automatic test_fabric_transfer_pulse();
+    logic [31:0] data;
+    logic [31:0] value;
+    string label;
+    int kept;
+    int written;
+    int cut;
+    bit done;
+    init_registers(1);
+    init_predicates();
+    drain();
+
+    // lane-enable writes with the core idle: the old enables or the new ones, whole
+    kept = 0;
+    written = 0;
+    done = 0;
+    for (int placement = 0; !done; placement++) begin
+      value = model.lane_en == lanes_t'(32'h0000_3C3C) ? 32'h0000_FFFF : 32'h0000_3C3C;
+      label = $sformatf("LANE_EN write cut by a fabric reset %0.1f ns into its data phase", sweep_offset(placement));
+      pulsed_transfer(1, REG_LANE_EN, value, sweep_offset(placement), label, REG_LANE_EN, data);
+      if (!transfer_cut) begin
+        done = 1;
+        if (data != value)
+          fail($sformatf("LANE_EN write ended before the fabric reset, then read %h, exp %h", data, value));
+      end
+      else if (data == value)
+        written++;
+      else if (data == 32'(model.lane_en))
+        kept++;
+      else
+        fail($sformatf("%s: LANE_EN %h, exp %h or %h", label, data, model.lane_en, value));
+      model.set_lanes(lanes_t'(data));
+    end
+    if (kept == 0 || written == 0)
+      fail($sformatf("bench: the LANE_EN sweep gave %0d kept and %0d written", kept, written));
+    $display("LANE_EN writes cut by fabric reset pulses: %0d kept the old enables, %0d took the new ones", kept,
+             written);
+    next_cycle();
+    change_lanes('1);
+
+    // length reads with the core running
+    cut = 0;
+    fork
+      begin
+        done = 0;
+        for (int placement = 0; !done; placement++) begin
+          label = $sformatf("LENGTH read cut by a fabric reset %0.1f ns into its data phase", sweep_offset(placement));
+          pulsed_transfer(0, REG_LENGTH, 32'h0, sweep_offset(placement), label, REG_LENGTH, data);
+          if (data != 32'(model.len))
+            fail($sformatf("%s: LENGTH then read %0d, exp %0d", label, data, model.len));
+          if (transfer_cut)
+            cut++;
+          else
+            done = 1;
+        end
+      end
+      fabric_traffic(120);
+    join
+    if (cut == 0)
+      fail("bench: no LENGTH read was cut by a fabric reset");
+    $display("LENGTH reads cut by fabric reset pulses: %0d", cut);
+
+    // fabric-domain accesses, whose one data cycle each pulse cuts
+    foreach (transfer_offsets[i]) begin
+      label = $sformatf("SCRATCH write cut by a fabric reset %0.1f ns into its data phase", transfer_offsets[i]);
+      pulsed_transfer(1, REG_SCRATCH, 32'hC3C3_0000 + 32'(i), transfer_offsets[i], label, REG_SCRATCH, data);
+      if (!transfer_cut)
+        fail($sformatf("%s: completed", label));
+      if (data != 32'h0)
+        fail($sformatf("%s: SCRATCH then read %h, exp 0", label, data));
+      label = $sformatf("ID read cut by a fabric reset %0.1f ns into its data phase", transfer_offsets[i]);
+      pulsed_transfer(0, REG_ID, 32'h0, transfer_offsets[i], label, REG_ID, data);
+      if (!transfer_cut)
+        fail($sformatf("%s: completed", label));
+      if (data != ID_VALUE)
+        fail($sformatf("%s: ID then read %h", label, data));
+    end
+    check_state();
+  endtask
+
   // A core-register access meets a short core reset. A0 is the fclk edge that takes the address phase, and
   // an isolated access is decided at the third clk edge after the next fclk edge.
   localparam int REFUSED = 0;
@@ -2861,9 +3152,9 @@ module vxu_tb;
   string current_run;
 
   function automatic bit known_test(string name);
-    string names[17] = '{"workload", "predicate", "forward", "loads", "lanes", "compact", "core_reset", "fabric_reset",
+    string names[18] = '{"workload", "predicate", "forward", "loads", "lanes", "compact", "core_reset", "fabric_reset",
                          "ahb", "random", "backpressure", "core_pulse", "status_pulse", "status_fall", "fabric_pulse",
-                         "lane_pulse", "read_pulse"};
+                         "lane_pulse", "read_pulse", "fabric_transfer_pulse"};
     foreach (names[i])
       if (names[i] == name)
         return 1;
@@ -2890,6 +3181,8 @@ module vxu_tb;
              errors);
     $display("checked %0d stores (%0d bytes compared, %0d unknown), %0d counts, %0d load completions, %0d drops",
              stores_seen, bytes_compared, bytes_unknown, counts_seen, completions_seen, board.drops_seen);
+    $display("ahb data phases: %0d zero-wait, %0d core-domain, the longest okay %0d fclk cycles alone and %0d behind a core-domain access",
+             phases_zero_wait, phases_core, longest_core[0], longest_core[1]);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -3028,6 +3321,15 @@ module vxu_tb;
       @(run_start);
       if (current_run == "fabric_pulse") begin
         test_fabric_pulse();
+        -> run_done;
+      end
+    end
+
+  initial
+    forever begin
+      @(run_start);
+      if (current_run == "fabric_transfer_pulse") begin
+        test_fabric_transfer_pulse();
         -> run_done;
       end
     end
