@@ -219,9 +219,10 @@ Open, each also listed in `signoff/pending` where sign-off judges it:
   stopped global placement (GPL-0301).
 - Cell counts are over the estimates at both levels (see above).
 
-Mutants on the top, repaired RTL (`signoff run signoff/vxu.toml --only
-lock,design,bench,mutants,coverage`, 2026-12-23): 30 of 30 and 20 of 20
-control mutants caught.
+Mutants on the top, repaired RTL, with the bus monitor and the
+`fabric_transfer_pulse` run in the bench (`signoff run signoff/vxu.toml
+--only lock,design,bench,mutants,coverage -j 1`, 2026-12-24,
+runs/2026-12-24-top-eco.rst): 30 of 30 and 20 of 20 control mutants caught.
 
 On the tile, all 50 are caught (`signoff run signoff/vxu_lane.toml --only
 design,bench,coverage,mutants`, 2026-12-23), against 46 before; the fourth
@@ -250,15 +251,28 @@ Weaknesses found by analysis and not covered by a check:
   port paths can be off by this shift.
 - The reset tests of the bench work out the edge at which the core decides a
   core-register access from the bench's own timing of an isolated access,
-  which the ports do not show. A fabric reset pulse during a transfer is not
-  tested: the bench's AHB-Lite driver sees a fabric reset only at `fclk`
-  edges, so `fabric_pulse` pulses an idle bus. The bound on a core-domain
-  data phase given in the interface is not checked by any run.
+  which the ports do not show.
+- The bench's bus monitor holds every data phase to the interface's bound,
+  and takes the looser bound of six cycles of each clock only within the
+  handshake's return window after a core-domain access. A core-domain access
+  abandoned by a fabric reset opens no such window, so the first access after
+  the reset is held to five `fclk` and three `clk` cycles, which the interface
+  does not state for that case (it only says that the access waits for the
+  old acknowledge). Whether an access in the window waits depends on the
+  phase of the two clocks, so the runs reach the longer wait (7 and 8 `fclk`
+  cycles on the RTL) without requiring it, and one extra wait state inside
+  the window is not shown to be caught. At this `clk` period an access two
+  idle cycles after a core-domain access never waits, although the window
+  allows it.
+- A read cut by a fabric reset is checked only for its abandonment, a quiet
+  `hreadyout` and the accesses after it, since the interface states no
+  other outcome for it.
 - A write abandoned by a fabric reset takes effect by the second `clk` edge
   after the reset's first `fclk` edge in the bench's zero-delay runs; with a
   `clk` edge within a setup time of that `fclk` edge it can be the third, as
   the interface states.
-- The bench's RTL runs took 44 s in all in the mutant run of
-  runs/2026-12-23-reset-repair.rst, over the 40 s that the design description
-  gives the sign-off (its note: gate-level and mutant runs then take longer),
-  with the machine loaded by the tile's ECO.
+- The bench's RTL runs take about the 40 s that the design description
+  gives the sign-off: 40 s in all in the run above, with the machine loaded
+  by the top's `eco_fix`, and 44 s before the bus monitor was added
+  (runs/2026-12-23-reset-repair.rst). Beyond 40 s the sign-off notes that
+  gate-level and mutant runs take longer.
