@@ -184,22 +184,35 @@ $(LANE_EARLY_VIEWS) &: build/vxu_lane/stamps/views_early.sha
 	$(call run_stage,build/vxu_lane,views_early_tt,CORNER=TT $(lane_OPENROAD) flow/views_early.tcl)
 	$(call run_stage,build/vxu_lane,views_early_ff,CORNER=FF $(lane_OPENROAD) flow/views_early.tcl)
 
-$(eval $(call level_rules,top,vxu,$(TOP_RTL),$(TOP_SDC),$(LANE_VIEWS),$(LANE_EARLY_VIEWS),eco_trim))
+$(eval $(call level_rules,top,vxu,$(TOP_RTL),$(TOP_SDC),$(LANE_VIEWS),$(LANE_EARLY_VIEWS),eco_patch))
 top: top-place
 
 # The top's last electrical misses on eco_fix's routed database, by threshold swaps that keep every
-# wire (eco_trim.tcl); finish reads its database.
-.PHONY: top-eco-trim
+# wire (eco_trim.tcl), then those that need a new cell or a clock driver's swap (eco_patch.tcl),
+# whose database finish reads.
+.PHONY: top-eco-trim top-eco-patch
 top-eco-trim: build/vxu/eco_trim.odb
+top-eco-patch: build/vxu/eco_patch.odb
 
 build/vxu/stamps/eco_trim.sha: FORCE build/vxu/eco_fix.odb $(LANE_VIEWS) $(LANE_EARLY_VIEWS)
 	@$(STAMP) $@ build/vxu/eco_fix.odb build/vxu/eco_fix.spef $(TOP_SDC) flow/eco_trim.tcl flow/eco_procs.tcl \
-	  flow/stage_report.tcl flow/early_views.tcl $(FLOW_COMMON) flow/vxu/settings.tcl flow/vxu/backend.tcl \
-	  $(wildcard flow/vxu/tile_view.tcl flow/vxu/eco_settings.tcl) $(LANE_VIEWS) $(LANE_EARLY_VIEWS)
+	  flow/clock_slew.tcl flow/stage_report.tcl flow/early_views.tcl $(FLOW_COMMON) flow/vxu/settings.tcl \
+	  flow/vxu/backend.tcl $(wildcard flow/vxu/tile_view.tcl flow/vxu/eco_settings.tcl) $(LANE_VIEWS) \
+	  $(LANE_EARLY_VIEWS)
 
 build/vxu/eco_trim.odb: build/vxu/stamps/eco_trim.sha
 	rm -f $@
 	$(call run_stage,build/vxu,eco_trim,CORNERS="SS TT FF" $(top_OPENROAD) flow/eco_trim.tcl)
+
+build/vxu/stamps/eco_patch.sha: FORCE build/vxu/eco_trim.odb $(LANE_VIEWS) $(LANE_EARLY_VIEWS)
+	@$(STAMP) $@ build/vxu/eco_trim.odb build/vxu/eco_fix.spef $(TOP_SDC) flow/eco_patch.tcl flow/eco_procs.tcl \
+	  flow/clock_slew.tcl flow/stage_report.tcl flow/early_views.tcl $(FLOW_COMMON) flow/vxu/settings.tcl \
+	  flow/vxu/backend.tcl $(wildcard flow/vxu/tile_view.tcl flow/vxu/eco_settings.tcl) $(LANE_VIEWS) \
+	  $(LANE_EARLY_VIEWS)
+
+build/vxu/eco_patch.odb: build/vxu/stamps/eco_patch.sha
+	rm -f $@
+	$(call run_stage,build/vxu,eco_patch,CORNERS="SS TT FF" $(top_OPENROAD) flow/eco_patch.tcl)
 
 # the top's abstract and timing models for the chip, one corner a session, from its final database
 TOP_VIEWS := build/vxu/views/vxu.lef build/vxu/views/vxu_ss.lib build/vxu/views/vxu_ff.lib

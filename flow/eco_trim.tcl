@@ -112,49 +112,15 @@ if {$electrical > 0} {
 }
 
 # Clock-pin slew at TT
-# The sign-off bounds the slew at every clock pin (register clock pins and the tiles' clk pins) at
-# the typical corner by 60 ps, a bound that neither the constraints nor the clock repair at SS carry.
-# On the rebuilt top's eco_fix the sign-off read 3 of 4,729 such pins over it, the worst at
-# 60.342 ps, all loads of one leaf net. The stage loads TT beside SS and FF (the Makefile sets
-# CORNERS) and swaps the leaf net's driver, then the cell that drives it, to the SLVT twin, keeping
-# each swap only where the pin's slew at TT falls, hold's total negative slack does not fall and
-# setup stays at the floor.
-set clock_pin_slew_limit_ps 60.0
+# On the rebuilt top's eco_fix the sign-off read 3 of 4,729 clock pins over its 60 ps bound at TT,
+# the worst at 60.342 ps, all loads of one leaf net. The stage loads TT beside SS and FF (the
+# Makefile sets CORNERS) and swaps the leaf net's driver, then the cell that drives it, to the SLVT
+# twin, keeping each swap only where the pin's slew at TT falls, hold's total negative slack does
+# not fall and setup stays at the floor.
+source $::env(FLOW_DIR)/clock_slew.tcl
 set eco_trim_clock_slew_margin_ps 1.5
 if {[lsearch $corners TT] < 0} {
   error "eco_trim: the TT corner is not loaded (CORNERS=$corners)"
-}
-proc clock_sink_pins {} {
-  set pins [all_registers -clock_pins]
-  foreach cell [get_cells -filter "ref_name == vxu_lane"] {
-    set pin [$cell find_pin clk]
-    if {$pin eq "NULL" || $pin eq ""} {
-      error "eco_trim: no clk pin on [get_full_name $cell]"
-    }
-    lappend pins $pin
-  }
-  return $pins
-}
-proc tt_slew_ps {pin} {
-  sta::redirect_string_begin
-  report_slews -corner TT -digits 3 $pin
-  set text [sta::redirect_string_end]
-  if {![regexp {\^ ([-0-9.]+):([-0-9.]+) v ([-0-9.]+):([-0-9.]+)} $text -> rise_min rise_max fall_min fall_max]} {
-    error "eco_trim: unparsed slew report at [get_full_name $pin]: $text"
-  }
-  return [expr {max($rise_max, $fall_max)}]
-}
-proc clock_slew_violators {limit_ps} {
-  set over {}
-  set pins [clock_sink_pins]
-  foreach pin $pins {
-    set slew [tt_slew_ps $pin]
-    if {$slew > $limit_ps} {
-      lappend over [get_full_name $pin] $slew
-    }
-  }
-  puts [format "eco_trim: %d clock pins, %d over %.2f ps at TT" [llength $pins] [expr {[llength $over] / 2}] $limit_ps]
-  return $over
 }
 proc swap_clock_slew {setup_floor_ps limit_ps margin_ps} {
   set floor [expr {min([sta::worst_slack -max], $setup_floor_ps)}]
