@@ -87,3 +87,203 @@ design, coverage (732 of 732 lines, 315 of 315 branches), bench (16 of 16
 items, the runs 40 s in all) and mutants (30 of 30, control 20 of 20) pass.
 Gate-level runs did not run, since no final netlist of the repaired top
 exists yet.
+
+ECO on the repaired top
+-----------------------
+
+``make top-final THREADS=14`` from the fifth build's routed database
+(22:11 UTC). The ECO stage (``flow/eco.tcl``) took 7,426 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup (ps)
+     - Hold (ps)
+     - Cells
+   * - routed, extracted
+     - -34.1 (TNS -76.4)
+     - -47.5
+     - 41,671
+   * - clock balance: 11 delay steps, flat ``clk`` 664.3 to 816.6 ps at SS
+       before, 723.3 to 808.9 ps expected
+     - +10.5
+     - -28.6
+     - 41,703
+   * - slew and capacitance: 86 buffers on 83 nets
+     - +10.5
+     - -28.6
+     - 41,789
+   * - 10 tile-input delay cells, 184 hold buffers
+     -
+     -
+     - 41,983
+   * - every signal wire laid again, extracted
+     - -51.7 (TNS -835.0)
+     - -48.1
+     - 41,983
+   * - 228 threshold swaps, in the same session
+     - +1.0
+     - -48.1
+     - 41,983
+
+Its detailed routing took 111.5 minutes in seven passes (13,048, 1,798,
+1,371, 30, 1, 1 and 0 markers; the first three 38.9, 53.5 and 10.6
+minutes).
+
+The ``eco_fix`` stage read the written database and its parasitics afresh and
+found setup at -26.8 ps (TNS -355.6 ps), not +1.0 ps. The worst path is the
+load return ``ld_data[248]`` into tile 7's ``ld_data[24]`` through three
+delay cells for hold (one each from the tree stage, the routing stage and the
+ECO, 77.5, 82.4 and 84.0 ps at SS), none of them swapped. The cause is the
+constraints' port reference: ``at_mean_arrival`` picks, when the constraints
+are read, the register clock pin nearest the mean ``clk`` arrival and times
+every port from it. The ECO read them on the routed database, before its
+clock balance moved the arrivals, and kept that pin as the reference through
+its swaps, while a fresh session (and the sign-off) picks a pin near the new
+mean, 851.0 ps at SS here. The swaps were chosen against the old reference.
+Reading the constraints again after each change to the clock tree, in the
+ECO and in ``eco_fix``, is the fix for the next top build; it was not made in
+this one, since a change to ``flow/eco.tcl`` runs the ECO again.
+
+``eco_fix`` (7,368 s) on the ECO's database, read afresh:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup (ps)
+     - Hold (ps)
+     - Cells
+   * - read
+     - -26.8 (TNS -355.6)
+     - -48.1
+     - 41,983
+   * - 25 hold swaps on clock paths, 4 slew swaps
+     - -14.4 (TNS -76.6)
+     - -0.7
+     - 41,983
+   * - clock trim: 11 swaps, flat ``clk`` 727.9 to 818.5 ps at SS before,
+       727.9 to 805.5 ps after
+     - -14.4
+     - -0.7
+     - 41,983
+   * - 9 slew buffers, 6 tile-input delay cells, 9 hold cells, on
+       estimates
+     - -14.4
+     - +3.1
+     - 42,007
+   * - the 24 cells' nets routed again, extracted
+     - -18.6 (TNS -90.1)
+     - +3.1
+     - 42,007
+   * - 83 threshold swaps (123 in the stage)
+     - 0.0
+     - +3.1
+     - 42,007
+
+Its detailed routing took 104.1 minutes in five passes (1,373, 821, 820, 17
+and 0 markers, the first two 45.2 and 49.7 minutes), although only 24 cells
+were new. Flat ``clk`` arrivals on its extracted wires: 728.1 to 805.7 ps at
+SS (77.6 ps, rising edge).
+
+``eco_trim`` (95 s) read ``eco_fix``'s database afresh at setup +0.9 ps and
+hold +3.1 ps, 42,007 cells, 104,702.5 um2. Two slew pins were over the 320 ps
+limit at SS: ``eco_fix_slew_025336/A`` at 436.6 ps, the input of one of
+``eco_fix``'s own slew buffers, and ``wire17639/A`` at 328.9 ps (two swaps at
+its driver's input took it from 339.9 ps). Two clock pins were over the 60 ps
+limit at TT, ``gen_lane[6].u_lane/clk`` at 60.403 ps (a swap of its leaf
+driver ``clk_tile_011_buf`` to SLVT gave 58.438 ps, and was undone because
+setup fell below the stage's floor of +0.9 ps) and ``gen_lane[7].u_lane/clk``
+at 59.732 ps. Finish (114 s) then wrote a final database and GDS with these
+four misses, and ``make top-views`` wrote the LEF and the SS and FF models
+from it (158 s and 118 s).
+
+``eco_fix``'s slew buffers stand at the end of the net's longest segment
+next to the failing pin. On ``net13813`` (``place13814`` at x 756.4 um to the
+buffer at x 965.0 um, one load) that left the driver with 211 um of wire and
+39.6 fF. A new stage, ``eco_patch``, reads ``eco_trim``'s database: a slew
+pin on a two-pin net gets a buffer half-way between driver and pin, and a
+clock pin over the TT limit gets its leaf driver's SLVT twin, with threshold
+swaps on the paths that then fail setup, kept only where the slew falls,
+setup stays at zero or above and hold does not fall below zero. Only the
+nets that the new cells cut are routed again. Its trial run (``ECO_TRIAL=1``,
+stops before routing, 172 s): the clock swap with 24 setup swaps (TT slew
+60.403 to 58.438 ps, setup +9.7 ps, hold +3.1 ps), buffers at x 860.9 um on
+``net13813`` and at x 238.5 um on ``net17128`` (moved 53.8 um from the
+half-way point, which lies inside a tile, to the north band), then setup
++20.4 ps and no slew or capacitance pin over its limit on placement
+estimates.
+
+Views of the final database before ``eco_patch``
+------------------------------------------------
+
+``make top-views THREADS=4`` (one corner a session, ``func`` constraints
+without port drivers). The clock tree path arcs of the models, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - SS min
+     - SS max
+     - FF min
+     - FF max
+   * - ``clk``
+     - 484.1
+     - 798.8
+     - 437.2
+     - 529.5
+   * - ``fclk``
+     - 214.3
+     - 303.9
+     - 146.3
+     - 185.0
+
+The model treats each tile as a cell, so the minimum of ``clk`` is at the
+tiles' ``clk`` pins; the tiles' registers lie a further tile insertion
+behind them, which the tile's own model gives. These figures are of the
+database that ``eco_patch`` replaces, and are not in the integration notes.
+
+Sign-off checks on the final database before ``eco_patch``
+----------------------------------------------------------
+
+``signoff run signoff/vxu.toml --only timing,logic -j 11 --out
+build/lead/so_timing`` (02:28 UTC): frozen N/A, size, structure, equiv, rtl,
+crossings, parasitics, corners and slack (36 of 36 items) pass; electrical
+fails on the two slew pins above, and on no capacitance pin:
+
+::
+
+  fail slew/func/SS: 2 pins over; worst eco_fix_slew_025336/A 0.4366 ns (at most 0.32), wire17639/A 0.3289 ns (at most 0.32)
+  fail slew/func/TT: 1 pins over; worst eco_fix_slew_025336/A 0.4241 ns (at most 0.32)
+
+Worst slack in its timing reports (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - ``func``
+     - +9.7
+     - +203.7
+     - +302.4
+     - +25.2
+     - +11.4
+     - +5.7
+   * - ``shift``
+     - +20.6
+     - +65.2
+     - +89.9
+     - +18.4
+     - +9.4
+     - +3.1
+
+The worst setup endpoint is ``u_load_ctrl.ldw_we[60]`` at SS in ``func``, and
+the worst hold a scan input (``u_network.in_data[371]``) at FF in ``shift``.

@@ -484,3 +484,14 @@ figure that the stage does not measure.
      - 0
      - 104,660.6
      - runs/2026-12-23-reset-repair.rst
+   * - 2026-12-24 top, fifth build, ECO stages
+     - vxu
+     - ECO (-51.7 after its rerouting), eco_fix, eco_trim and finish, read afresh; sign-off timing and logic pass but for two slew pins
+     - +0.9
+     - 0.0
+     - n/m
+     - +3.1
+     - 0
+     - 0
+     - 104,702.5
+     - runs/2026-12-24-top-eco.rst

@@ -24,8 +24,10 @@ ended its whole `signoff run` SIGNOFF PASS: 29 checks passed, setup +6.9 ps
 and hold +1.2 ps in both modes at every corner, 145.07 mW
 (runs/2026-12-22-rebuild.rst, runs/signoff.csv). The reset repair (commit
 1244a27) changes only the top's RTL. The repaired top has been built
-through detailed routing only, so its ECO stages, final database, timing
-views and sign-off are still to run (status below). Targets that the
+through its ECO stages to a final database, on which the sign-off's timing
+and logic checks pass but for two slew pins; the stage that mends them
+(`eco_patch`) and the top's whole sign-off are still to run (status below).
+Targets that the
 sign-off does not judge stay open: the flat clock skew misses the 100 ps
 target at SS on the falling edge of `clk` (110.5 ps; 84.8 ps on the rising
 edge), and flat timing across both levels misses setup by 14.7 ps at SS on
@@ -139,7 +141,11 @@ Closed:
   nets timed on placement estimates and routes the top again, then threshold
   swaps that keep every wire for the hold and slew that the rerouting left
   (`eco_fix`), last threshold swaps for the clock-pin slew at TT and one
-  slew pin (`eco_trim`), fill and GDS. On the third build its whole sign-off
+  slew pin (`eco_trim`), then a slew buffer half-way along a long two-pin
+  net and the SLVT twin of a clock leaf driver, with only the changed nets
+  routed again (`eco_patch`, new with the repaired top and not yet through
+  sign-off), fill and GDS. On the third build, whose finish read
+  `eco_trim`'s database (commit a031258), its whole sign-off
   run ends SIGNOFF PASS with all 29 checks passed (runs/2026-12-22-rebuild.rst,
   runs/signoff.csv). The scan flush, SLVT and floorplan checks pass on its
   final database.
@@ -156,20 +162,34 @@ Closed:
 
 Open, each also listed in `signoff/pending` where sign-off judges it:
 - The repaired top (commit 1244a27) is not yet signed off. Its fifth build
-  (runs/2026-12-23-reset-repair.rst) is routed with no router marker:
-  setup -34.1 ps (TNS -76.4 ps) and hold -43.3 ps on its extracted wires,
-  41,671 cells, against the third build's -28.2 and -23.8 ps at the same
-  point, which its ECO stages then closed.
-  Its ECO, `eco_fix`, `eco_trim`, finish, timing views and sign-off, and the
-  project's own checks on it, have not run: on this machine the top's routing
-  alone takes most of a session, and the stages after it about four hours
-  more. The flat skew, flat timing and register-file figures below are the
-  third build's, of the RTL before the repair.
+  went through the ECO, `eco_fix`, `eco_trim` and finish
+  (runs/2026-12-24-top-eco.rst): setup +0.9 ps and hold +3.1 ps read afresh,
+  42,007 cells, flat `clk` 728.1 to 805.7 ps at SS. On that final database
+  `signoff run --only timing,logic` passes slack (36 of 36 items, both
+  modes, every corner), parasitics, corners, size, structure, equivalence,
+  RTL match and crossings, and fails electrical on two slew pins at SS
+  (`eco_fix_slew_025336/A` 436.6 ps and `wire17639/A` 328.9 ps against
+  320 ps), the first at the input of a slew buffer that `eco_fix` put at the
+  far end of a 211 um wire. `eco_trim` also left one tile clock pin at
+  60.403 ps at TT against 60 ps. The new `eco_patch` stage buffers such nets
+  half-way and swaps the clock leaf driver; its trial run mends all three
+  on placement estimates, and its whole run, the views, the sign-off and
+  the project's own checks on the result had not ended at this commit. The
+  flat skew, flat timing and register-file figures below are the third
+  build's, of the RTL before the repair.
+- The ECO and `eco_fix` read the constraints once, before they change the
+  clock tree, so the port reference pin that the constraints choose near the
+  mean `clk` arrival is the old tree's: the ECO's last swaps read +1.0 ps in
+  its own session and -26.8 ps afresh (runs/2026-12-24-top-eco.rst).
+  `eco_fix` starts from the fresh figure and closed it here. Reading the
+  constraints again after each change to the tree is proposed for the next
+  top build; it is not in the flow, since it would run the ECO again.
 - The top's hand-off LEF and timing models at SS and FF (`make top-views`,
-  collected by `make handoff`) have not been written, since no final
-  database of the repaired top exists; the clock insertion figures at SS and
-  FF that the integration notes should give from them are missing for the
-  same reason.
+  collected by `make handoff`) were written from the final database before
+  `eco_patch` (runs/2026-12-24-top-eco.rst). The clock insertion figures
+  that the integration notes should give are to be taken from the views of
+  the patched database, since `eco_patch` changes the clock driver of tiles
+  6 and 7, and are not in the notes yet.
 - The top's sign-off on the third build (`signoff run signoff/vxu.toml -j 14
   --record`, 21:40 to 22:49 UTC) ends SIGNOFF PASS with 29 checks passed
   and the pending file empty. Its routing check, run in strips on two
