@@ -234,3 +234,26 @@ test or run that covers it.
        in the record, top wires left out). The flow's own figures on port
        paths can be off by this shift.
      - Sign-off timing; ``make check-flat-timing``
+   * - 23
+     - Bench probe (runs/2026-12-24-top-eco.rst)
+     - A core-domain read, a pipelined ``ID`` read and another core-domain
+       read: the third waits for the first handshake's return to zero and
+       takes 7 ``fclk`` cycles, over the five ``fclk`` and three ``clk``
+       cycles that the interface allowed an access that did not directly
+       follow a core-domain access.
+     - low
+     - The interface gives the longer bound to every core-domain access whose
+       address phase comes less than one ``fclk`` and three ``clk`` cycles
+       after the end of another. The RTL is unchanged.
+     - The bench's bus monitor in every run; ``+test=ahb``
+   * - 24
+     - The repaired top's ECO (runs/2026-12-24-top-eco.rst)
+     - The ECO reads the constraints before its clock balance, and the port
+       reference pin that they choose near the mean ``clk`` arrival stays the
+       old tree's. Its last threshold swaps read +1.0 ps in its own session
+       and -26.8 ps afresh, on the load return into tile 7.
+     - medium
+     - ``eco_fix`` starts from the fresh reading and closed it. Reading the
+       constraints again after each change to the tree is proposed for the
+       next top build.
+     - ``eco_fix``'s first report; sign-off slack

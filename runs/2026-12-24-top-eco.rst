@@ -248,15 +248,21 @@ database that ``eco_patch`` replaces, and are not in the integration notes.
 Sign-off checks on the final database before ``eco_patch``
 ----------------------------------------------------------
 
-``signoff run signoff/vxu.toml --only timing,logic -j 11 --out
-build/lead/so_timing`` (02:28 UTC): frozen N/A, size, structure, equiv, rtl,
-crossings, parasitics, corners and slack (36 of 36 items) pass; electrical
-fails on the two slew pins above, and on no capacitance pin:
+``signoff run signoff/vxu.toml --only timing,logic -j 11`` (02:28 to
+03:30 UTC) ends SIGNOFF FAIL with 12 checks passed and one failed: size,
+structure, equiv, rtl, crossings, parasitics, corners, slack (36 of 36
+items), clocks (16 of 16), exceptions, constrained and sdc pass, frozen is
+N/A, and electrical fails on the two slew pins above, and on no capacitance
+pin. The sign-off's clock check passes the clock pin of tile 6 that the
+flow's extraction reads at 60.403 ps at TT.
+
+::
 
 ::
 
   fail slew/func/SS: 2 pins over; worst eco_fix_slew_025336/A 0.4366 ns (at most 0.32), wire17639/A 0.3289 ns (at most 0.32)
   fail slew/func/TT: 1 pins over; worst eco_fix_slew_025336/A 0.4241 ns (at most 0.32)
+  figures: synth_cells=23886 period_ns=1.176 setup_slack_ns=0.009671 hold_slack_ns=0.003074 timed_endpoints=20337 exceptions=18 excepted_endpoints=10043 max_delays_ns=1.176
 
 Worst slack in its timing reports (ps):
 

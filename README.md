@@ -165,13 +165,14 @@ Open, each also listed in `signoff/pending` where sign-off judges it:
   went through the ECO, `eco_fix`, `eco_trim` and finish
   (runs/2026-12-24-top-eco.rst): setup +0.9 ps and hold +3.1 ps read afresh,
   42,007 cells, flat `clk` 728.1 to 805.7 ps at SS. On that final database
-  `signoff run --only timing,logic` passes slack (36 of 36 items, both
-  modes, every corner), parasitics, corners, size, structure, equivalence,
-  RTL match and crossings, and fails electrical on two slew pins at SS
+  `signoff run --only timing,logic` passes 12 checks, slack among them
+  (setup +9.7 ps, hold +3.1 ps, both modes, every corner) and clocks, and
+  fails electrical on two slew pins at SS
   (`eco_fix_slew_025336/A` 436.6 ps and `wire17639/A` 328.9 ps against
   320 ps), the first at the input of a slew buffer that `eco_fix` put at the
   far end of a 211 um wire. `eco_trim` also left one tile clock pin at
-  60.403 ps at TT against 60 ps. The new `eco_patch` stage buffers such nets
+  60.403 ps at TT against 60 ps on the flow's extraction, which the
+  sign-off's clock check passes. The new `eco_patch` stage buffers such nets
   half-way and swaps the clock leaf driver; its trial run mends all three
   on placement estimates, and its whole run, the views, the sign-off and
   the project's own checks on the result had not ended at this commit. The
