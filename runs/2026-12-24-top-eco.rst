@@ -293,3 +293,84 @@ Worst slack in its timing reports (ps):
 
 The worst setup endpoint is ``u_load_ctrl.ldw_we[60]`` at SS in ``func``, and
 the worst hold a scan input (``u_network.in_data[371]``) at FF in ``shift``.
+
+``eco_patch`` on the final database
+-----------------------------------
+
+``make top-final THREADS=12`` from ``eco_trim``'s database (02:49 to 04:45
+UTC); ``eco_patch`` took 6,890 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup (ps)
+     - Hold (ps)
+     - Cells
+   * - read
+     - +0.9
+     - +3.1
+     - 42,007
+   * - ``clk_tile_011_buf`` to SLVT, ``gen_lane[6].u_lane/clk`` 60.403 to
+       58.438 ps at TT, 24 setup swaps
+     - +9.7
+     - +3.1
+     - 42,007
+   * - slew buffers ``eco_patch_slew_025360`` (BUFx6f, at 860.868, 142.020 um
+       on ``net13813``) and ``eco_patch_slew_125361`` (at 238.518, 140.130 um
+       on ``net17128``, legalized 53.8 um from the half-way point, which lies
+       inside a tile)
+     - +20.4
+     - +3.1
+     - 42,009
+   * - the changed nets routed again, extracted
+     - +20.0
+     - +3.1
+     - 42,009
+
+Its detailed routing took about 105 minutes in five passes (551, 470, 470, 1
+and 0 markers; the first two 47.0 and 48.2 minutes). At the end no slew or
+capacitance pin is over its limit and no clock pin is over 60 ps at TT (4,760
+pins read); area 104,702.7 um2. Finish took 133 s.
+
+Views of the patched final database
+-----------------------------------
+
+``make top-views THREADS=2``, one corner a session. Clock tree path arcs of
+the models, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - SS min
+     - SS max
+     - FF min
+     - FF max
+   * - ``clk``
+     - 484.2
+     - 798.6
+     - 437.2
+     - 529.4
+   * - ``fclk``
+     - 214.3
+     - 303.9
+     - 146.4
+     - 185.0
+
+The tile's models (fifth build) give 208.7 to 243.0 ps at SS and 126.8 to
+146.9 ps at FF from its ``clk`` pin to its registers.
+
+Sign-off timing checks on the patched final database
+----------------------------------------------------
+
+``signoff run signoff/vxu.toml --only parasitics,corners,slack,electrical -j
+12 --out build/lead/so_patch`` (1,918 s) ends with all four checks passed:
+parasitics 3 of 3, corners 11 of 11, slack 36 of 36 and electrical 13 of 13.
+
+::
+
+  figures: period_ns=1.176 setup_slack_ns=0.020019 hold_slack_ns=0.003074
+
+The picture ``runs/vxu_final.png`` is of this database (``flow/image.tcl`` at
+``STAGE=final``, reduced to 16 colours).

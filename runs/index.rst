@@ -495,3 +495,14 @@ figure that the stage does not measure.
      - 0
      - 104,702.5
      - runs/2026-12-24-top-eco.rst
+   * - 2026-12-24 top, fifth build, eco_patch
+     - vxu
+     - eco_patch (two slew buffers, a clock leaf driver to SLVT with 24 setup swaps, their nets routed again) and finish; sign-off parasitics, corners, slack and electrical pass (setup +20.0, hold +3.1)
+     - +20.0
+     - 0.0
+     - n/m
+     - +3.1
+     - 0
+     - 0
+     - 104,702.7
+     - runs/2026-12-24-top-eco.rst

@@ -37,8 +37,8 @@ the load return (both on the third build; status below).
 
 The routed top, 1,021.7 x 170.4 um: its wires on M4 to M7, the 16 tiles'
 own shapes in the middle row, the centre column between tiles 7 and 8 (the
-third build's final database after `eco_trim`, drawn by `flow/image.tcl` at
-`STAGE=final` and reduced to 16 colours; runs/2026-12-22-rebuild.rst).
+repaired top's final database after `eco_patch`, drawn by `flow/image.tcl`
+at `STAGE=final` and reduced to 16 colours; runs/2026-12-24-top-eco.rst).
 
 ## Targets and measured results
 
