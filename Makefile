@@ -184,15 +184,16 @@ $(LANE_EARLY_VIEWS) &: build/vxu_lane/stamps/views_early.sha
 	$(call run_stage,build/vxu_lane,views_early_tt,CORNER=TT $(lane_OPENROAD) flow/views_early.tcl)
 	$(call run_stage,build/vxu_lane,views_early_ff,CORNER=FF $(lane_OPENROAD) flow/views_early.tcl)
 
-$(eval $(call level_rules,top,vxu,$(TOP_RTL),$(TOP_SDC),$(LANE_VIEWS),$(LANE_EARLY_VIEWS),eco_patch))
+$(eval $(call level_rules,top,vxu,$(TOP_RTL),$(TOP_SDC),$(LANE_VIEWS),$(LANE_EARLY_VIEWS),eco_skew))
 top: top-place
 
 # The top's last electrical misses on eco_fix's routed database, by threshold swaps that keep every
 # wire (eco_trim.tcl), then those that need a new cell or a clock driver's swap (eco_patch.tcl),
-# whose database finish reads.
-.PHONY: top-eco-trim top-eco-patch
+# then threshold swaps for the falling edge's flat skew (eco_skew.tcl), whose database finish reads.
+.PHONY: top-eco-trim top-eco-patch top-eco-skew
 top-eco-trim: build/vxu/eco_trim.odb
 top-eco-patch: build/vxu/eco_patch.odb
+top-eco-skew: build/vxu/eco_skew.odb
 
 build/vxu/stamps/eco_trim.sha: FORCE build/vxu/eco_fix.odb $(LANE_VIEWS) $(LANE_EARLY_VIEWS)
 	@$(STAMP) $@ build/vxu/eco_fix.odb build/vxu/eco_fix.spef $(TOP_SDC) flow/eco_trim.tcl flow/eco_procs.tcl \
@@ -213,6 +214,16 @@ build/vxu/stamps/eco_patch.sha: FORCE build/vxu/eco_trim.odb $(LANE_VIEWS) $(LAN
 build/vxu/eco_patch.odb: build/vxu/stamps/eco_patch.sha
 	rm -f $@
 	$(call run_stage,build/vxu,eco_patch,CORNERS="SS TT FF" $(top_OPENROAD) flow/eco_patch.tcl)
+
+build/vxu/stamps/eco_skew.sha: FORCE build/vxu/eco_patch.odb $(LANE_VIEWS) $(LANE_EARLY_VIEWS)
+	@$(STAMP) $@ build/vxu/eco_patch.odb build/vxu/eco_patch.spef $(TOP_SDC) flow/eco_skew.tcl flow/eco_procs.tcl \
+	  flow/clock_slew.tcl flow/stage_report.tcl flow/early_views.tcl $(FLOW_COMMON) flow/vxu/settings.tcl \
+	  flow/vxu/backend.tcl flow/vxu/eco_clock.tcl $(wildcard flow/vxu/tile_view.tcl flow/vxu/eco_settings.tcl) \
+	  $(LANE_VIEWS) $(LANE_EARLY_VIEWS)
+
+build/vxu/eco_skew.odb: build/vxu/stamps/eco_skew.sha
+	rm -f $@
+	$(call run_stage,build/vxu,eco_skew,CORNERS="SS TT FF" $(top_OPENROAD) flow/eco_skew.tcl)
 
 # the top's abstract and timing models for the chip, one corner a session, from its final database
 TOP_VIEWS := build/vxu/views/vxu.lef build/vxu/views/vxu_ss.lib build/vxu/views/vxu_ff.lib
