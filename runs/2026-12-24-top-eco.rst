@@ -374,3 +374,78 @@ parasitics 3 of 3, corners 11 of 11, slack 36 of 36 and electrical 13 of 13.
 
 The picture ``runs/vxu_final.png`` is of this database (``flow/image.tcl`` at
 ``STAGE=final``, reduced to 16 colours).
+
+Whole top sign-off on the patched final database
+------------------------------------------------
+
+``signoff run signoff/vxu.toml -j 12 --record`` (06:41 to 08:49 UTC, the
+project's own checks and CI beside it) ends SIGNOFF PASS with 29 checks
+passed and frozen, antenna, rebuilt, faults and record not applicable; the
+pending file is empty. Its figures went to ``runs/signoff.csv``::
+
+  figures: bench_lanes=16 bench_alu_ops_per_cycle=1 bench_int8_macs_per_cycle=64 bench_cycles=2751 synth_cells=23886 die_area_um2=1.7406e+05 core_area_um2=1.7259e+05 cell_area_um2=5030.4 wire_length_um=7.9697e+05 power_mw=145.22 period_ns=1.176 setup_slack_ns=0.020019 hold_slack_ns=0.003074 timed_endpoints=20337 exceptions=18 excepted_endpoints=10043 max_delays_ns=1.176 int8_macs_per_lane_cycle=4 lanes_between_planned_sizes=0
+  SIGNOFF PASS vxu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Among its items: bench 16 of 16, gate-level runs 24 of 24, mutants 30 of 30
+and control 20 of 20, slack 36 of 36, clocks 16 of 16, electrical 13 of 13;
+IR drop 1.04% on VDD (7.25 mV) and 1.34% on VSS (9.41 mV) from the 180 bump
+sites of each rail; DRC 0 violations on the 371 of 1,854 windows that the run
+drew (201,125 markers in 20 rules that stock blocks break too); the GDS's
+wires traced to the cells' pins (7 of 7); routing 6 of 6; 145.2 mW on the
+bench workload at TT. Its log and report are kept in the build folder
+(``build/lead/signoff_top_patch.log``).
+
+Own checks on the patched final database
+----------------------------------------
+
+On the sign-off's extraction of the patched database (``build/lead/so_patch``)
+and the tile's (``signoff run signoff/vxu_lane.toml --only parasitics``,
+298 s), ``make -k -j3 check-skew check-flat-timing check-regfile
+STA_THREADS=1 FLAT_TIMING_STRICT=0`` with ``FLAT_TOP_DIR`` and
+``FLAT_LANE_DIR`` set to those folders:
+
+::
+
+  clock_skew: 102.4 ps across 33492 sinks at SS (rise edge 77.6, fall edge 102.4; triggering edges mixed 117.9), port registers 86.3 ps
+  clock_skew: FAIL, skew 102.4 ps at SS, over the 100 ps limit
+  clock_skew: 95.9 ps across 33492 sinks at FF (rise edge 78.5, fall edge 95.9; triggering edges mixed 84.4), port registers 70.4 ps
+  flat_timing: setup 20.0 ps, hold 25.8 ps at SS
+  flat_timing: setup 273.9 ps, hold 5.5 ps at FF
+  regfile_table: 16 tiles, 8 ports at SS
+  regfile_table: 16 tiles, 8 ports at FF
+
+Flat timing meets setup and hold at both corners; on the cross-level table
+every row is within its budgets but the load return, whose top side takes
+196.1 ps at SS against 40 ps (31.0 ps of setup slack on the whole path). The
+register-file ports keep at least +214.8 ps of setup at SS and +37.0 ps of
+hold at FF in every tile. ``make check-scan-top``, ``check-slvt`` and
+``check-floorplan-top`` on the final databases pass: 17 chains of 96 to
+2,090 flops, 33,522 in all, flushed with no wrong bit; SLVT 1.5% of the
+top's 35,841 cells and 1.7% of the whole unit's 493,441.
+
+The falling edge misses the 100 ps target at SS. ``make
+report-clock-edges`` on the same database and extraction: the top's
+registers fall 788.3 to 875.9 ps, those behind clock gates lagging their
+rising edge by 50.7 to 76.3 ps, and the latest, ``u_network.gen_out[1]``,
+sit behind one more BUFx4 delay step than their neighbours, while tile 15's
+registers fall from 773.5 ps.
+
+``eco_skew`` on the patched database
+------------------------------------
+
+A new stage, ``eco_skew`` (``make top-eco-skew THREADS=2``, 229 s), reads
+``eco_patch``'s database and parasitics and swaps cells on the clock paths
+of the latest falling top registers, leaf first, to their SLVT twins, which
+keep every wire. A swap stays where the register's falling edge comes
+earlier, the earliest falling register pin of either level (a tile's as its
+pin plus 234.8 ps, the flat offset above) comes no earlier, setup stays at
+5 ps or more and hold at 1 ps or more; the stage stops at a spread of 95 ps
+at SS. It kept 12 swaps, the leaf buffers and one branch buffer of the
+output gates of ``u_network.gen_out[1]``, ``[2]`` and ``[5]``:
+
+::
+
+  eco_skew: falling edge at SS from 773.5 ps to 875.9 ps (u_network.gen_out[1].word[21]$_SDFF_PP0_/CLK), spread 102.4 ps, target 95.0 ps
+  eco_skew: 12 swaps, falling edge at SS from 773.5 ps to 868.5 ps (u_load_ctrl.ldw_we[24]$_DFF_P_/CLK), spread 95.0 ps, was 102.4 ps
+  stage skew swaps: wns 20.0 ps, tns 0.0 ps, hold 3.1 ps, cells 42009, area 104702.7 um2
+  eco_skew: 0 clock pins over 60.0 ps at TT

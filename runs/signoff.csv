@@ -3,21 +3,21 @@ vxu,bench_alu_ops_per_cycle,1
 vxu,bench_cycles,2751
 vxu,bench_int8_macs_per_cycle,64
 vxu,bench_lanes,16
-vxu,cell_area_um2,4980.43
+vxu,cell_area_um2,5030.36
 vxu,core_area_um2,172595
 vxu,die_area_um2,174064
-vxu,excepted_endpoints,10020
-vxu,exceptions,20
-vxu,hold_slack_ns,0.001237
+vxu,excepted_endpoints,10043
+vxu,exceptions,18
+vxu,hold_slack_ns,0.003074
 vxu,int8_macs_per_lane_cycle,4
 vxu,lanes_between_planned_sizes,0
 vxu,max_delays_ns,1.176
 vxu,period_ns,1.176
-vxu,power_mw,145.07
-vxu,setup_slack_ns,0.006869
-vxu,synth_cells,23590
-vxu,timed_endpoints,20344
-vxu,wire_length_um,787604
+vxu,power_mw,145.219
+vxu,setup_slack_ns,0.020019
+vxu,synth_cells,23886
+vxu,timed_endpoints,20337
+vxu,wire_length_um,796967
 vxu_lane,bench_alu_ops_per_cycle,1
 vxu_lane,bench_cycles,2751
 vxu_lane,bench_int8_macs_per_cycle,64
