@@ -257,3 +257,18 @@ test or run that covers it.
        constraints again after each change to the tree is proposed for the
        next top build.
      - ``eco_fix``'s first report; sign-off slack
+   * - 25
+     - Flat skew on the third build (runs/2026-12-22-rebuild.rst) and the
+       repaired top (runs/2026-12-24-top-eco.rst)
+     - The top's tree delays the falling edge of ``clk`` more than the rising
+       one, about 3.9 ps a BUFx4 delay step against 1.4 ps a BUFx12f, and the
+       clock balance adds its steps to the top's branches only. Over both
+       levels the falling edge spread 110.5 ps at SS on the third build and
+       102.4 ps on the repaired top, over the plan's 100 ps, while the rising
+       edge kept within 85 ps.
+     - medium
+     - The ``eco_skew`` stage swaps cells on the clock paths of the latest
+       falling top registers to their SLVT twins, which keep every wire, until
+       the falling edge spreads within 95 ps at SS; delay steps of BUFx4f
+       (1.7 ps of lag each) are proposed for the next top build.
+     - ``make check-skew``

@@ -119,11 +119,42 @@ Clocks and resets
      -
 
 In scan shift both clocks run at 10 ns. The unit builds its own clock tree
-from each pin and keeps the skew of ``clk`` across its tiles and its top within
-100 ps. Its insertion delay from the ``clk`` pin to its registers is given by
-the clock tree path arcs of its Liberty views (Hand-off views). The port
-budgets count from the mean arrival at the unit's port registers, so the chip
-balances the registers of the scheduler and the load-store unit against it.
+from each pin. The clock tree path arcs of its Liberty views (Hand-off views) give
+the insertion delay from each clock pin, in ps (views written from the final
+database of runs/2026-12-24-top-eco.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - SS min
+     - SS max
+     - FF min
+     - FF max
+   * - ``clk``
+     - 484.2
+     - 798.6
+     - 437.2
+     - 529.5
+   * - ``fclk``
+     - 214.3
+     - 303.9
+     - 146.4
+     - 185.0
+
+The views time each tile as a cell, so the minimum of ``clk`` is at the
+tiles' ``clk`` pins. Behind each tile pin, the tile's own views add 208.7 to
+243.0 ps at SS and 126.8 to 146.9 ps at FF to its registers.
+Read flat over every register clock pin of both levels on that database's
+sign-off parasitics (``make check-skew``), the rising edge of ``clk``
+arrives 728.0 to 805.6 ps after the pin at SS and 451.4 to 530.1 ps at FF,
+at the port registers 738.7 to 799.8 ps and 462.1 to 520.5 ps. The rising
+edge spreads 77.6 ps at SS and 78.7 ps at FF over those pins, and the
+falling edge, which only the scan chains' lockup latches use, 95.0 ps and
+94.9 ps.
+The port budgets count from the mean arrival at the unit's port registers, so
+the chip balances the registers of the scheduler and the load-store unit
+against it.
 
 Each reset may be asserted alone and at any time, asynchronously. The unit
 synchronizes the release. When a reset rises at least a setup time before a
@@ -269,7 +300,8 @@ Hand-off views
        written in a session of its own from constraints without port drivers,
        ``vxu`` in ``func``. The ``min_clock_tree_path`` and
        ``max_clock_tree_path`` arcs of ``clk`` and ``fclk`` give the insertion
-       delay from each clock pin to the registers
+       delay from each clock pin to the registers, in ``vxu`` up to the
+       tiles' ``clk`` pins (Clocks and resets)
      - ``vxu`` at SS (0.63 V, 100 C) and FF (0.77 V, 0 C); ``vxu_lane`` at SS,
        TT (0.7 V, 25 C) and FF
    * - Liberty, early

@@ -449,3 +449,36 @@ output gates of ``u_network.gen_out[1]``, ``[2]`` and ``[5]``:
   eco_skew: 12 swaps, falling edge at SS from 773.5 ps to 868.5 ps (u_load_ctrl.ldw_we[24]$_DFF_P_/CLK), spread 95.0 ps, was 102.4 ps
   stage skew swaps: wns 20.0 ps, tns 0.0 ps, hold 3.1 ps, cells 42009, area 104702.7 um2
   eco_skew: 0 clock pins over 60.0 ps at TT
+
+Finish, views and own checks after ``eco_skew``
+-----------------------------------------------
+
+``make top-final THREADS=12`` ran finish alone on ``eco_skew``'s database
+(139 s), and ``make top-views THREADS=2`` wrote the views again (202 s and
+146 s). Their clock tree path arcs are those of the patched database but
+for ``clk`` at FF, whose maximum is 529.5 ps (was 529.4 ps): ``clk`` 484.2
+to 798.6 ps at SS and 437.2 to 529.5 ps at FF, ``fclk`` 214.3 to 303.9 ps
+and 146.4 to 185.0 ps.
+
+On the extraction of the second whole sign-off run below (its SS and FF
+files copied once written) and the tile's, ``make -k -j3 check-skew
+check-flat-timing check-regfile STA_THREADS=1 FLAT_TIMING_STRICT=0``:
+
+::
+
+  clock_skew: 95.0 ps across 33492 sinks at SS (rise edge 77.6, fall edge 95.0; triggering edges mixed 117.9), port registers 86.3 ps
+  clock_skew: 94.9 ps across 33492 sinks at FF (rise edge 78.7, fall edge 94.9; triggering edges mixed 84.4), port registers 70.4 ps
+  flat_timing: setup 20.0 ps, hold 25.8 ps at SS
+  flat_timing: setup 274.0 ps, hold 5.5 ps at FF
+  regfile_table: 16 tiles, 8 ports at SS
+  regfile_table: 16 tiles, 8 ports at FF
+
+The flat skew now meets the 100 ps target at both corners; the earliest
+falling register is still tile 15's (773.5 ps at SS) and the latest a top
+register of ``u_load_ctrl`` (868.5 ps), as the stage read them. Flat rising
+arrivals: 728.0 to 805.6 ps at SS, 451.4 to 530.1 ps at FF. The load return
+keeps +31.2 ps of setup at SS with its top side at 196.1 ps against 40 ps;
+the register-file table is unchanged (+214.8 ps setup at SS, +37.0 ps hold
+at FF). ``make check-scan-top``, ``check-slvt`` and ``check-floorplan-top``
+pass on the new final databases: 17 chains flushed with no wrong bit; SLVT
+533 of the top's 35,841 cells (1.5%) and 8,325 of 493,441 (1.7%) in all.
