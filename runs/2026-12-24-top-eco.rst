@@ -482,3 +482,17 @@ the register-file table is unchanged (+214.8 ps setup at SS, +37.0 ps hold
 at FF). ``make check-scan-top``, ``check-slvt`` and ``check-floorplan-top``
 pass on the new final databases: 17 chains flushed with no wrong bit; SLVT
 533 of the top's 35,841 cells (1.5%) and 8,325 of 493,441 (1.7%) in all.
+
+Whole top sign-off on the final database after ``eco_skew``
+-----------------------------------------------------------
+
+``signoff run signoff/vxu.toml -j 12 --record`` (from 09:07 UTC) ends
+SIGNOFF PASS with 29 checks passed, the pending file empty::
+
+  figures: bench_lanes=16 bench_alu_ops_per_cycle=1 bench_int8_macs_per_cycle=64 bench_cycles=2751 synth_cells=23886 die_area_um2=1.7406e+05 core_area_um2=1.7259e+05 cell_area_um2=5030.4 wire_length_um=7.9697e+05 power_mw=145.22 period_ns=1.176 setup_slack_ns=0.020019 hold_slack_ns=0.003074 timed_endpoints=20337 exceptions=18 excepted_endpoints=10043 max_delays_ns=1.176 int8_macs_per_lane_cycle=4 lanes_between_planned_sizes=0
+  SIGNOFF PASS vxu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+IR drop 1.04% on VDD (7.25 mV) and 1.34% on VSS (9.41 mV); DRC 0 violations
+on 371 of 1,854 windows (201,125 markers in 20 stock-block rules). This is
+the top's sign-off of record. ``make handoff`` was not run on it in this
+session.

@@ -506,3 +506,14 @@ figure that the stage does not measure.
      - 0
      - 104,702.7
      - runs/2026-12-24-top-eco.rst
+   * - 2026-12-24 top, fifth build, eco_skew
+     - vxu
+     - eco_skew (12 SLVT swaps on clock paths, flat falling-edge skew 102.4 to 95.0 ps at SS), finish, views; whole sign-off SIGNOFF PASS (29 checks, 145.2 mW)
+     - +20.0
+     - 0.0
+     - n/m
+     - +3.1
+     - 0
+     - 0
+     - 104,702.7
+     - runs/2026-12-24-top-eco.rst

@@ -13,7 +13,7 @@ vxu,int8_macs_per_lane_cycle,4
 vxu,lanes_between_planned_sizes,0
 vxu,max_delays_ns,1.176
 vxu,period_ns,1.176
-vxu,power_mw,145.219
+vxu,power_mw,145.22
 vxu,setup_slack_ns,0.020019
 vxu,synth_cells,23886
 vxu,timed_endpoints,20337

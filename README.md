@@ -15,53 +15,48 @@ The routed lane tile, 58.8 x 105.8 um: the register slice in green, the ALU,
 MAC and pipeline around it (tile sign-off run of 2026-12-20, lane 10 ECO in
 runs/index.rst).
 
-**The tile ends SIGNOFF PASS; the top's SIGNOFF PASS is of the RTL before
-the reset repair.** The tile's whole `signoff run` ends SIGNOFF PASS, again on
-the tile built a fifth time from the committed files
-(runs/2026-12-23-reset-repair.rst). The top, built from the RTL before the
-reset repair (commit a031258) and trimmed by the swap-only `eco_trim` stage,
-ended its whole `signoff run` SIGNOFF PASS: 29 checks passed, setup +6.9 ps
-and hold +1.2 ps in both modes at every corner, 145.07 mW
-(runs/2026-12-22-rebuild.rst, runs/signoff.csv). The reset repair (commit
-1244a27) changes only the top's RTL. The repaired top has been built
-through its ECO stages to a final database, on which the sign-off's timing
-and logic checks pass but for two slew pins; the stage that mends them
-(`eco_patch`) and the top's whole sign-off are still to run (status below).
-Targets that the
-sign-off does not judge stay open: the flat clock skew misses the 100 ps
-target at SS on the falling edge of `clk` (110.5 ps; 84.8 ps on the rising
-edge), and flat timing across both levels misses setup by 14.7 ps at SS on
-the load return (both on the third build; status below).
+**Both levels end SIGNOFF PASS.** The tile's whole `signoff run` ends
+SIGNOFF PASS on the tile built a fifth time from the committed files
+(runs/2026-12-23-reset-repair.rst). The top, built from the repaired RTL
+(commit 1244a27) and taken through the ECO stages `eco`, `eco_fix`,
+`eco_trim`, `eco_patch` and `eco_skew`, ends its whole `signoff run`
+SIGNOFF PASS: 29 checks passed, setup +20.0 ps and hold +3.1 ps in both
+modes at every corner, 145.2 mW (runs/2026-12-24-top-eco.rst,
+runs/signoff.csv). The project's own checks pass on the same databases,
+among them the flat skew (95.0 ps at SS, on the falling edge of `clk`) and
+flat timing across both levels. Still open: the register slice is not held
+in byte columns, the cell counts are over their estimates, and the
+weaknesses listed under Status.
 
 ![Routed top](runs/vxu_final.png)
 
 The routed top, 1,021.7 x 170.4 um: its wires on M4 to M7, the 16 tiles'
 own shapes in the middle row, the centre column between tiles 7 and 8 (the
-repaired top's final database after `eco_patch`, drawn by `flow/image.tcl`
+repaired top's final database after `eco_skew`, drawn by `flow/image.tcl`
 at `STAGE=final` and reduced to 16 colours; runs/2026-12-24-top-eco.rst).
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Lanes | 16, or 12 if synthesis comes in over | 16: 26,401 cells a tile and 23,606 at the top after synthesis | `signoff run` on the tile, `make top-synth` |
+| Lanes | 16, or 12 if synthesis comes in over | 16: 26,401 cells a tile and 23,886 at the top after synthesis | `signoff run` on the tile, `make top-synth` |
 | Sustained ALU operations a cycle | 1.0 | 1.000 | `signoff run`, bench `+test=workload` |
 | int8 MACs a cycle | 64 (4 a lane) | 64.000 | `signoff run`, bench `+test=workload` |
 | Core clock, tile | 1,176 ps at SS, 5% OCV, 35 ps uncertainty | setup +5.4 ps at SS, +66.2 ps at FF (+7.1 and +64.5 ps in the tile run that the recorded top used) | rebuilt tile sign-off run, runs/2026-12-21-rebuild.rst; lane 10 ECO, runs/2026-12-20-top-closure.rst |
-| Core clock, top | as above, and 2,500 ps on `fclk` | setup met in both modes at every corner, +6.9 ps (func at SS) | third build's top sign-off run, runs/2026-12-22-rebuild.rst |
-| Hold at SS and FF | 8 ps uncertainty | tile +19.8 ps at SS, +15.9 ps at FF (func), +7.0 ps at FF (shift); top met in both modes at every corner, +1.2 ps at FF (func and shift), +4.7 ps at SS in shift | tile and top sign-off runs of the third build |
-| Core clock skew across all tiles and the top | 100 ps | tile alone 23.8 ps; flat over 33,491 register clock pins: 110.5 ps at SS on the falling edge of `clk` (84.8 ps on the rising edge), 92.7 ps at FF (80.9 ps rising); not met at SS | tile sign-off run; `make check-skew` on the third build's sign-off netlists and parasitics (runs/2026-12-22-rebuild.rst) |
-| Static IR drop | 3% a rail: 0.5% tile, 2.5% top | tile 0.21%; top 1.04% on VDD (7.25 mV) and 1.35% on VSS (9.42 mV) from the 180 bump sites of each rail | tile sign-off run; third build's top sign-off run |
-| SLVT share | at most 25% | tile 1.7% (487 of 28,600 cells), top 0.7% (235 of 35,249), whole 1.6% (8,027 of 492,849) | `make check-slvt` on the third build's final databases |
+| Core clock, top | as above, and 2,500 ps on `fclk` | setup met in both modes at every corner, +20.0 ps (func at SS) | top sign-off run of the repaired top, runs/2026-12-24-top-eco.rst |
+| Hold at SS and FF | 8 ps uncertainty | tile +19.8 ps at SS, +15.9 ps at FF (func), +7.0 ps at FF (shift); top met in both modes at every corner, +3.1 ps at FF (shift, a scan input) | tile sign-off runs; top sign-off run of the repaired top |
+| Core clock skew across all tiles and the top | 100 ps | tile alone 23.8 ps; flat over 33,492 register clock pins of both levels: 95.0 ps at SS on the falling edge of `clk` (77.6 ps on the rising edge), 94.9 ps at FF (78.7 ps rising) | tile sign-off run; `make check-skew` on the repaired top's sign-off netlist and parasitics after `eco_skew` (runs/2026-12-24-top-eco.rst) |
+| Static IR drop | 3% a rail: 0.5% tile, 2.5% top | tile 0.21%; top 1.04% on VDD (7.25 mV) and 1.34% on VSS (9.41 mV) from the 180 bump sites of each rail | tile sign-off run; top sign-off run of the repaired top |
+| SLVT share | at most 25% | tile 1.7% (487 of 28,600 cells), top 1.5% (533 of 35,841), whole 1.7% (8,325 of 493,441) | `make check-slvt` on the final databases (top after `eco_skew`) |
 | Tile starting utilization | 52% | 52% set; 56.3% of the core in cells after routing | `scripts/check_floorplan.py` on the tile's final database (lane 10 ECO) |
 | Tile cells | about 24,000 | 26,401 after synthesis, 28,598 placed | tile sign-off run |
-| Top cells, tiles excluded | about 17,000 | 23,606 after synthesis, 41,417 after `eco_fix` with the clock tree's delay buffers, the ECO's balance and slew buffers and the delay cells for hold; 35,249 counted by the SLVT check without fill, taps and tie cells | `make top-synth`, third build |
+| Top cells, tiles excluded | about 17,000 | 23,886 after synthesis, 42,009 after the ECO stages with the clock tree's delay buffers, the ECO's balance and slew buffers and the delay cells for hold; 35,841 counted by the SLVT check without fill, taps and tie cells | `make top-synth`; the repaired top's `eco_skew` stage |
 | Outline | 6:1 strip | 1,021.7 x 170.4 um (5.997:1): both bands raised until the die is 6:1 | top 14, runs/2026-12-20-top-closure.rst |
-| Register-file ports | worst slack on each of 5 read and 3 write ports positive in every tile | setup at least +214.8 ps at SS and hold at least +37.0 ps at FF in all 16 tiles; slice 1,926.5 um2 of cells | `make check-regfile` on the third build's sign-off netlists and parasitics |
-| Cross-level paths | the plan's budget table | at SS every row but one met, the load return into tile 7 at -14.7 ps of setup (its top side 290.5 ps against 40 ps, the ECO's delay cells for hold on the views); at FF every row holds +33.7 ps or more; the scatter's top side is 2.9 ps over its budget at SS | `make check-flat-timing` on the third build's sign-off netlists and parasitics |
+| Register-file ports | worst slack on each of 5 read and 3 write ports positive in every tile | setup at least +214.8 ps at SS and hold at least +37.0 ps at FF in all 16 tiles; slice 1,926.5 um2 of cells | `make check-regfile` on the repaired top's sign-off netlist and parasitics |
+| Cross-level paths | the plan's budget table | every path met at SS and FF (flat setup +20.0 ps and hold +25.8 ps at SS, setup +274.0 ps and hold +5.5 ps at FF); each row within its budgets but the load return, whose top side takes 196.1 ps at SS against 40 ps (the ECO stages' delay cells for hold; +31.2 ps of setup on the whole path) | `make check-flat-timing` on the repaired top's sign-off netlist and parasitics |
 | Tile power | | 8.6 mW on the bench workload (8.59 mW) | rebuilt tile sign-off run |
-| Top power | | 145.07 mW on the bench workload, each tile counted with its own 8.59 mW | third build's top sign-off run |
-| DRC and LVS | no class of error beyond a stock block's | tile clean (0 violations, 11,309 markers in stock-block rules); top: 0 violations on the 371 of 1,854 windows that the run drew (199,609 markers in the 19 stock-block rules), the GDS's wires traced to the cells' pins with no short and no open net (the kit has no LVS deck), routing passed | tile sign-off run; third build's top sign-off run |
+| Top power | | 145.2 mW on the bench workload, each tile counted with its own 8.59 mW | top sign-off run of the repaired top |
+| DRC and LVS | no class of error beyond a stock block's | tile clean (0 violations, 11,309 markers in stock-block rules); top: 0 violations on the 371 of 1,854 windows that the run drew (201,125 markers in the 20 stock-block rules), the GDS's wires traced to the cells' pins with no short and no open net (the kit has no LVS deck), routing passed | tile sign-off run; top sign-off run of the repaired top |
 
 ## Building and testing
 
@@ -86,7 +81,8 @@ Flow targets, one script a stage under `flow/`, each stage redone only when the
 content of its inputs changes:
 
     make lane-synth lane-floorplan lane-place-global lane-place lane-cts lane-route lane-eco lane-eco-fix lane-final lane-views
-    make top-synth top-floorplan top-place-global top-place top-cts top-route top-eco top-eco-fix top-final
+    make top-synth top-floorplan top-place-global top-place top-cts top-route top-eco top-eco-fix \
+         top-eco-trim top-eco-patch top-eco-skew top-final top-views
     make THREADS=8 ...      # threads of every tool, pinned
 
 `make signoff` builds both levels from a clean checkout to GDS, runs
@@ -134,21 +130,26 @@ Closed:
   arcs lie near the latest path, runs/2026-12-21-early-views.rst). The scan
   flush, SLVT and floorplan checks pass on its final database.
 - The top's floorplan at 6:1, its designed clock structure, hold repair with
-  the kit's delay cells, global routing without overflow and detailed routing
-  with no router marker (pass 15), and an ECO on the extracted wires that
-  splits clock nets over the slew limit, balances `clk` again in two passes
-  with the tiles' measured insertion, repairs slew and hold with the changed
-  nets timed on placement estimates and routes the top again, then threshold
-  swaps that keep every wire for the hold and slew that the rerouting left
-  (`eco_fix`), last threshold swaps for the clock-pin slew at TT and one
-  slew pin (`eco_trim`), then a slew buffer half-way along a long two-pin
-  net and the SLVT twin of a clock leaf driver, with only the changed nets
-  routed again (`eco_patch`, new with the repaired top and not yet through
-  sign-off), fill and GDS. On the third build, whose finish read
-  `eco_trim`'s database (commit a031258), its whole sign-off
-  run ends SIGNOFF PASS with all 29 checks passed (runs/2026-12-22-rebuild.rst,
-  runs/signoff.csv). The scan flush, SLVT and floorplan checks pass on its
-  final database.
+  the kit's delay cells, global routing without overflow, detailed routing
+  with no router marker, and its ECO stages on the routed database: the ECO
+  (`eco`) splits clock nets over the slew limit, balances `clk` again with
+  the tiles' measured insertion, repairs slew and hold and routes the top
+  again; `eco_fix` repairs by threshold swaps, clock delay steps and hold
+  cells whose nets alone are routed again; `eco_trim` swaps for the last
+  slew and TT clock-pin misses; `eco_patch` puts a slew buffer half-way along
+  a long two-pin net and swaps a clock leaf driver to SLVT, with only the
+  changed nets routed again; `eco_skew` swaps cells on the clock paths of
+  the latest falling top registers to SLVT until the falling edge of `clk`
+  spreads within 95 ps over both levels; then fill and GDS. On the repaired
+  RTL's fifth build its whole sign-off run ends SIGNOFF PASS with all 29
+  checks passed (runs/2026-12-24-top-eco.rst, runs/signoff.csv), as it did
+  on the same database before `eco_skew`. The scan flush, SLVT, floorplan,
+  flat timing, flat skew and register-file checks pass on its final
+  database.
+- The top's hand-off views (`make top-views`, collected by `make handoff`):
+  its abstract LEF and timing models at SS and FF, each corner written in a
+  session of its own from constraints without port drivers; the integration
+  notes give the clock insertion from them and from the flat check.
 - The project's own checks: scan flush, four-state reset, SLVT share,
   floorplan and chains, flat timing, flat skew and the register-file table,
   each with a self-test on bad inputs.
@@ -160,24 +161,8 @@ Closed:
   `signoff run --only lock,design,bench,mutants,coverage` on the top passes
   (runs/2026-12-23-reset-repair.rst), and so does the four-state reset check.
 
-Open, each also listed in `signoff/pending` where sign-off judges it:
-- The repaired top (commit 1244a27) is not yet signed off. Its fifth build
-  went through the ECO, `eco_fix`, `eco_trim` and finish
-  (runs/2026-12-24-top-eco.rst): setup +0.9 ps and hold +3.1 ps read afresh,
-  42,007 cells, flat `clk` 728.1 to 805.7 ps at SS. On that final database
-  `signoff run --only timing,logic` passes 12 checks, slack among them
-  (setup +9.7 ps, hold +3.1 ps, both modes, every corner) and clocks, and
-  fails electrical on two slew pins at SS
-  (`eco_fix_slew_025336/A` 436.6 ps and `wire17639/A` 328.9 ps against
-  320 ps), the first at the input of a slew buffer that `eco_fix` put at the
-  far end of a 211 um wire. `eco_trim` also left one tile clock pin at
-  60.403 ps at TT against 60 ps on the flow's extraction, which the
-  sign-off's clock check passes. The new `eco_patch` stage buffers such nets
-  half-way and swaps the clock leaf driver; its trial run mends all three
-  on placement estimates, and its whole run, the views, the sign-off and
-  the project's own checks on the result had not ended at this commit. The
-  flat skew, flat timing and register-file figures below are the third
-  build's, of the RTL before the repair.
+Open, each also listed in `signoff/pending` where sign-off judges it (the
+file is empty):
 - The ECO and `eco_fix` read the constraints once, before they change the
   clock tree, so the port reference pin that the constraints choose near the
   mean `clk` arrival is the old tree's: the ECO's last swaps read +1.0 ps in
@@ -185,57 +170,25 @@ Open, each also listed in `signoff/pending` where sign-off judges it:
   `eco_fix` starts from the fresh figure and closed it here. Reading the
   constraints again after each change to the tree is proposed for the next
   top build; it is not in the flow, since it would run the ECO again.
-- The top's hand-off LEF and timing models at SS and FF (`make top-views`,
-  collected by `make handoff`) were written from the final database before
-  `eco_patch` (runs/2026-12-24-top-eco.rst). The clock insertion figures
-  that the integration notes should give are to be taken from the views of
-  the patched database, since `eco_patch` changes the clock driver of tiles
-  6 and 7, and are not in the notes yet.
-- The top's sign-off on the third build (`signoff run signoff/vxu.toml -j 14
-  --record`, 21:40 to 22:49 UTC) ends SIGNOFF PASS with 29 checks passed
-  and the pending file empty. Its routing check, run in strips on two
-  grids, printed end-of-line markers on M3 in some strips at other places
-  on each grid, and passed (6 of 6 items).
-- The build folder was lost with two changes of machine. Both levels were
-  built again from the committed files with `make` alone, and every flow
-  figure of both levels repeats the previous build's
-  (runs/2026-12-22-rebuild.rst). After a third change, to a slower machine,
-  the fourth build (runs/2026-12-23-clock-edges.rst) repeated the tile's
-  every flow figure and its SIGNOFF PASS, now with the tile's own bench in
-  the run, and the top's figures through its clock tree; the top's routing
-  alone takes longer there than a session, so its later stages and sign-off
-  did not run on that machine.
+- The flat skew holds with 5.0 ps to spare at SS only through `eco_skew`'s
+  12 SLVT swaps: the top's tree delays the falling edge of `clk` by about
+  3.9 ps a BUFx4 delay step against 1.4 ps a BUFx12f, and the balance puts
+  its steps on the top's branches only, so the falling edge spread 102.4 ps
+  before the stage (77.6 ps rising). A tree with BUFx4f delay steps (1.7 ps
+  each), tried on the fourth build up to global route
+  (runs/2026-12-23-clock-edges.rst), is proposed for the next top build.
+- The load return's top side takes 196.1 ps at SS against its 40 ps budget,
+  with the ECO stages' delay cells for hold in it; the whole path meets
+  setup by 31.2 ps flat.
+- The routing check, run in strips on two grids, has printed end-of-line
+  markers on M3 in some strips and passed; the top's DRC deck runs on a
+  fifth of the die's windows each run (371 of 1,854).
 - The ECO lays every wire again after its clock balance and hold cells: on
   the rebuilt top its rerouting moved the flat `clk` arrivals from the
   expected 720.4 to 798.9 ps to 683.0 to 805.3 ps at SS and left hold at
   -67.2 ps on 82 endpoints, which `eco_fix` repairs with threshold swaps,
   clock delay steps and hold cells whose nets alone are routed again
   (runs/2026-12-22-top-eco.rst).
-- Flat clock skew: `make check-skew` now takes skew as the spread of one
-  edge of `clk` over every register clock pin of both levels, lockup
-  latches included, and reports the spread of each pin's own triggering
-  edge beside it. On the third build it reads 110.5 ps at SS on the falling
-  edge and 84.8 ps on the rising edge (113.4 ps with each pin's own edge),
-  92.7 ps at FF: the top's tree delays the falling edge by 38.4 ps more at
-  its earliest register and 64.1 ps more at its latest, and the ECO's
-  balance and `eco_fix`'s clock trim balance rising arrivals only. Cause
-  (`make report-clock-edges` on the fourth build's tree at SS): each BUFx4
-  delay step adds 4.04 ps of falling-edge lag, against 1.13 ps for a BUFx12f
-  of the structure, and the balance's steps go to the top's branches, not
-  to the tiles'; the centre column's registers take 59 ps of lag from their
-  14 steps. A trial tree with BUFx4f steps (1.69 ps each) narrowed the lag
-  over all sinks from about 49 to 28 ps, and at global route read setup
-  -12.5 ps and hold -6.7 ps against the flow's -9.6 and -13.6 ps; not yet
-  in the flow, since no top build with it has gone past global route. Three runs of a
-  trim on both edges in `eco_fix` gave no signed-off database (the first:
-  80.5 ps rising, 110.8 ps falling), and it is off.
-- Flat timing on the third build (`make check-flat-timing`, reported
-  only): setup -14.7 ps at SS on 10 endpoints of the load return into tile
-  7 (`ld_data[239]` to `load_l0[15]`), whose top side takes 290.5 ps
-  against its 40 ps budget with the ECO stages' delay cells, put in to keep
-  35 ps of hold on the tiles' early views, while flat hold on that row is
-  +56.6 ps at FF; hold +27.0 ps at SS, setup +133.1 ps and hold +1.2 ps at
-  FF.
 - The register slice is not held in four byte columns: one region per byte
   stopped global placement (GPL-0301).
 - Cell counts are over the estimates at both levels (see above).
